@@ -7,15 +7,26 @@ from pathlib import Path
 import odb
 
 UTILISATION = 0.52
+UTILISATION_TOLERANCE = 0.02
 ASPECT = 1.6
 NOTCH_WIDTH = 0.40
 NOTCH_HEIGHT = 0.45
+
+# core outline fixed at RTL freeze (derived at 52 % from the frozen netlist)
+CORE_WIDTH = 330.048
+CORE_HEIGHT = 206.280
+NOTCH_X = 198.018
+NOTCH_Y = 113.940
 
 ROW = 0.270
 SITE = 0.054
 M4_PITCH = 0.048
 MARGIN = 2.16
 HALO = 1.0
+# the SRAMs' M4 obstruction covers the whole macro and is wide metal (72 nm spacing), and a
+# fakeram7_64x256 has its first pin 48 nm above its lower edge, so stacked macros keep a gap
+STACK_GAP = 2.16
+WIDE_SPACING = {"M4": 0.072}
 CHANNEL = 14.0 + 2 * HALO
 INPUT_GAP = 24.0 + 2 * HALO
 
@@ -96,13 +107,13 @@ def outline(cell_area, macro_area, queue, bank, table):
     return width, height, notch_x, notch_y
 
 
-def place_macros(roles, micron, width, height, notch_x, notch_y):
+def place_macros(roles, micron, width, height, notch_x, notch_y, stack_gap=STACK_GAP):
     # core coordinates; every macro stays in R0 or MY so its M4 supply pins cross the M5 straps
     spots = {}
     queue_width, queue_height = size_of(roles["BQ"], micron)
     spots["BQ"] = (0.0, 0.0, "MY")
     spots["RQ1"] = (0.0, snap_down(height - queue_height, M4_PITCH), "MY")
-    spots["RQ0"] = (0.0, spots["RQ1"][1] - queue_height, "MY")
+    spots["RQ0"] = (0.0, spots["RQ1"][1] - queue_height - stack_gap, "MY")
 
     bank_width, bank_height = size_of(roles["HB0"], micron)
     x = snap_down(width - 4 * bank_width - 2 * CHANNEL - 4 * SITE, SITE)
@@ -179,6 +190,50 @@ def place_pins(ports, spots, roles, micron, width, notch_x, notch_y):
     return pins
 
 
+def macro_pins(inst, micron):
+    master = inst.getMaster()
+    pins = []
+    for mterm in master.getMTerms():
+        if mterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        for mpin in mterm.getMPins():
+            for box in mpin.getGeometry():
+                pins.append((mterm.getName(), box.getTechLayer().getName(), box.xMin() / micron, box.yMin() / micron,
+                             box.xMax() / micron, box.yMax() / micron))
+    return pins
+
+
+def check_macro_pins(roles, spots, micron):
+    # every signal pin centred on its layer's track, and clear of every other macro by the wide-metal spacing
+    outlines = {}
+    for role, (x, y, orient) in spots.items():
+        width, height = size_of(roles[role], micron)
+        outlines[role] = (x + MARGIN, y + MARGIN, x + MARGIN + width, y + MARGIN + height)
+    failures = []
+    for role, (x, y, orient) in spots.items():
+        width, _ = size_of(roles[role], micron)
+        for name, layer, x0, y0, x1, y1 in macro_pins(roles[role], micron):
+            if orient == "MY":
+                x0, x1 = width - x1, width - x0
+            box = (x + MARGIN + x0, y + MARGIN + y0, x + MARGIN + x1, y + MARGIN + y1)
+            if layer == "M4":
+                offset, pitch = TRACK[layer]
+                phase = ((box[1] + box[3]) / 2 - offset) / pitch
+                if abs(phase - round(phase)) > 1e-3:
+                    failures.append(f"{role} pin {name} is off the {layer} tracks at y {(box[1] + box[3]) / 2:.3f} um")
+            spacing = WIDE_SPACING.get(layer)
+            if spacing is None:
+                continue
+            for other, outline in outlines.items():
+                if other == role:
+                    continue
+                dx = max(outline[0] - box[2], box[0] - outline[2], 0.0)
+                dy = max(outline[1] - box[3], box[1] - outline[3], 0.0)
+                if math.hypot(dx, dy) < spacing - 1e-6:
+                    failures.append(f"{role} pin {name} is {math.hypot(dx, dy):.3f} um from {other} on {layer}")
+    return failures
+
+
 def pin_tcl(pins):
     lines = []
     for name, layer, x, y, side in pins:
@@ -199,10 +254,36 @@ def write_if_changed(path, text):
         path.write_text(text)
 
 
+def band_failure(area, l_area):
+    share = area / l_area
+    if abs(share - UTILISATION) <= UTILISATION_TOLERANCE:
+        return None
+    return (f"the netlist fills {100 * share:.1f}% of the fixed L, outside "
+            f"{100 * (UTILISATION - UTILISATION_TOLERANCE):.0f} to {100 * (UTILISATION + UTILISATION_TOLERANCE):.0f}%")
+
+
+def selftest(roles, micron, spots, width, height, notch_x, notch_y):
+    # abutted record queues (runs 05 and 06) and a table lifted off the M4 grid must both fail
+    abutted = check_macro_pins(roles, place_macros(roles, micron, width, height, notch_x, notch_y, stack_gap=0.0), micron)
+    lifted = dict(spots)
+    x, y, orient = lifted["BT1"]
+    lifted["BT1"] = (x, y - M4_PITCH / 2, orient)
+    off_grid = check_macro_pins(roles, lifted, micron)
+    clean = check_macro_pins(roles, spots, micron)
+    print("abutted:", abutted[:3], len(abutted))
+    print("off grid:", off_grid[:3], len(off_grid))
+    caught = any(item.startswith("RQ1 pin rd_out[0] ") and "from RQ0" in item for item in abutted) \
+        and any(item.startswith("BT1 pin") and "off the M4 tracks" in item for item in off_grid)
+    if not caught or clean:
+        raise SystemExit(f"floorplan selftest: FAIL (caught {caught}, clean placement has {len(clean)} findings)")
+    print("floorplan selftest: PASS")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
     parser.add_argument("--output", required=True)
+    parser.add_argument("--selftest", action="store_true")
     args = parser.parse_args()
 
     block, micron, cell_area, macros, ports = read_design(args.odb)
@@ -211,8 +292,24 @@ def main():
     queue = size_of(roles["BQ"], micron)
     bank = size_of(roles["HB0"], micron)
     table = size_of(roles["BT0"], micron)
-    width, height, notch_x, notch_y = outline(cell_area, macro_area, queue, bank, table)
+    derived = outline(cell_area, macro_area, queue, bank, table)
+    width, height, notch_x, notch_y = CORE_WIDTH, CORE_HEIGHT, NOTCH_X, NOTCH_Y
+    l_area = width * height - (width - notch_x) * (height - notch_y)
+    band = band_failure(cell_area + macro_area, l_area)
+    if args.selftest:
+        grown = band_failure(1.1 * cell_area + macro_area, l_area)
+        print("grown netlist:", grown)
+        if band or not grown:
+            raise SystemExit("floorplan selftest: FAIL (utilisation band)")
+    elif band:
+        raise SystemExit(f"floorplan: {band} (this netlist would derive W {derived[0]:.3f} um, H {derived[1]:.3f} um)")
     spots = place_macros(roles, micron, width, height, notch_x, notch_y)
+    if args.selftest:
+        selftest(roles, micron, spots, width, height, notch_x, notch_y)
+        return
+    failures = check_macro_pins(roles, spots, micron)
+    if failures:
+        raise SystemExit("floorplan: macro pins\n  " + "\n  ".join(failures[:20]) + f"\n  ({len(failures)} in all)")
     pins = place_pins(ports, spots, roles, micron, width, notch_x, notch_y)
 
     # core and die outlines, counter-clockwise from the origin
@@ -222,7 +319,6 @@ def main():
 
     die = l_shape(MARGIN)
     core = [value + MARGIN for value in l_shape(0.0)]
-    l_area = width * height - (width - notch_x) * (height - notch_y)
 
     output = Path(args.output)
     output.mkdir(parents=True, exist_ok=True)

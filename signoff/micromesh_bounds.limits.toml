@@ -66,3 +66,9 @@ macro_mw.fakeram_256x64 = 1.2
 figure = "triangle_lane_cycles"
 value = "bench_triangle_cycles * bench_lanes"
 max = 1536
+
+# outline at RTL freeze: the L at 52% utilisation of the frozen netlist and macros,
+# die 334.368 x 210.600 um (bounding box)
+[[goal]]
+figure = "die_area_um2"
+max = 70500
