@@ -11,15 +11,42 @@ Size
 ====
 
 Utilisation is the area of the standard cells and macros over the area of the
-L, 52% at the floorplan. The floorplan script reads the synthesised netlist,
-sums the cell area ``A_cells``, adds the macro area ``A_macros`` and sets
+L. The outline was derived at 52% from the synthesised netlist at RTL freeze.
+With ``A_cells`` the cell area and ``A_macros`` the macro area,
 
 ::
 
     H = sqrt((A_cells + A_macros) / (0.52 x 1.312))
 
-rounded to the row and site grids. The ten macros take 12,393 um2
-(3 x 1556.1, 4 x 1404.5 and 3 x 702.2).
+rounded up to two rows, and ``W = 1.6 H`` rounded to the site grid. The ten
+macros take 12,393 um2 (3 x 1556.1, 4 x 1404.5 and 3 x 702.2) and the frozen
+netlist 16,573 um2 of cells, which gives the outline below. The chip places
+twelve instances with the box compressor in each notch, so the outline is a
+fixed part of the interface and no longer follows the netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+   * - die, bounding box
+     - 334.368
+     - 210.600
+   * - core, bounding box
+     - 330.048
+     - 206.280
+   * - notch, die corner
+     - 132.030
+     - 92.340
+
+The core sits 2.16 um inside the die on every side. The notch starts at
+x = 202.338 um and y = 118.260 um in die coordinates. The die covers
+70,417.9 um2 as a bounding box, within the 70,500 um2 goal.
+
+The floorplan step fails when a netlist fills the fixed L outside 50% to 54%,
+two points either side of the derivation. A netlist outside that band needs a
+new outline, which changes the chip's floorplan.
 
 Macros
 ======
@@ -60,6 +87,14 @@ macro, so the orientation decides which way they face.
      - north edge, next to the notch
      - MY, pins east towards the output unit
 
+RQ0 sits 2.16 um below RQ1. The SRAM views obstruct M4 over the whole macro,
+and that obstruction is wide metal with a 72 nm spacing, while the first pin of
+a fakeram7_64x256 (``rd_out[0]``) is 48 nm above its lower edge. Abutted, the
+two queues broke the M4 spacing at that pin in runs 05 and 06. The floorplan
+step checks every SRAM signal pin against the M4 track grid and against the
+outline of every other macro, and fails on a pin off the tracks or nearer
+another macro than 72 nm.
+
 The input pins and the input unit sit in the gap between RQ0 and BQ. Pin
 channels are at least 14 um wide, because narrower rows beside a macro get no
 tap cells, and leave room for the hold buffers that the SRAM inputs need.
@@ -96,8 +131,8 @@ that carry the block's supply pins. Over the macros, M5 straps cross the
 macros' M4 supply pins. No shape is drawn on M8, M9 or their vias, and signal
 routing stops at M7.
 
-The top level feeds each rail at points on the M7 straps. Coordinates are in
-um from the die's lower left corner.
+The top level feeds each rail at points on the M7 straps, on a square array
+with a 43.2 um pitch. Coordinates are in um from the die's lower left corner.
 
 .. list-table::
    :header-rows: 1
@@ -107,12 +142,22 @@ um from the die's lower left corner.
      - Feed heights (y)
    * - VDD
      - 5.756 + 43.2 i, i = 0 to 7
-     - 28.08, 79.92, 131.76, 183.6
+     - 21.6 + 43.2 j, j = 0 to 4
    * - VSS
      - 26.46 + 43.2 i, i = 0 to 7
-     - 28.08, 79.92, 131.76, 183.6
+     - 21.6 + 43.2 j, j = 0 to 4
 
 Straps east of x = 200.7 um end at the notch (y = 118.188 um), so they carry
-only the two lower points. Each rail has 26 feed points, 43.2 um apart across
-the straps and 51.84 um along them. Static IR drop is judged with these points
-as the only sources.
+only the three lower points. Each rail has 34 feed points. Static IR drop is
+judged with these points as the only sources.
+
+The array was 43.2 um by 51.84 um with 26 points a rail up to run 06. The drop
+map of run 06 put the worst area (2.95% on VDD, 2.91% on VSS) in the middle of
+the L, at x = 150 to 215 um and y = 100 to 125 um. The arithmetic lanes, the
+corner generator and their clock leaves are densest there, midway between the
+feed rows at 79.92 and 131.76 um, and the straps east of the notch corner lose
+their upper points. The square array puts a row at y = 108 um through that
+area. On the run 06 layout it lowered the worst drop to 2.47% (VDD) and 2.44%
+(VSS), against 2.31% and 2.24% for the old array with a row added at 113.4 um.
+The regular array was chosen because the chip repeats it for each of the
+twelve instances.

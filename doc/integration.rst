@@ -55,7 +55,7 @@ Supplies
 ========
 
 VDD and VSS leave the block as M7 vertical straps at a 10.8 um pitch. Nothing
-is drawn on M8, M9 or their vias. The top level must feed each rail at the 26
+is drawn on M8, M9 or their vias. The top level must feed each rail at the 34
 M7 feed points that the floorplan's power grid section lists, since the block's
 IR-drop figure assumes exactly those sources.
 

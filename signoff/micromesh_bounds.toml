@@ -72,64 +72,80 @@ stage = "layout"
 reason = "the flow swaps flip-flops for scan flip-flops after synthesis and stitches 16 chains after placement"
 
 # supply feed points
-# the top level feeds each rail at M7 points 43.2 um apart across and 51.84 um along the straps,
-# on alternate straps of each net, with none over the notch
+# the top level feeds each rail at M7 points on a 43.2 um square array, on alternate straps of each
+# net, with none over the notch; the row at 108 um lies under the densest logic (run 06 drop map)
 [power]
 sources.VDD = [
-  ["M7", 5.756, 28.08],
-  ["M7", 5.756, 79.92],
-  ["M7", 5.756, 131.76],
-  ["M7", 5.756, 183.60],
-  ["M7", 48.956, 28.08],
-  ["M7", 48.956, 79.92],
-  ["M7", 48.956, 131.76],
-  ["M7", 48.956, 183.60],
-  ["M7", 92.156, 28.08],
-  ["M7", 92.156, 79.92],
-  ["M7", 92.156, 131.76],
-  ["M7", 92.156, 183.60],
-  ["M7", 135.356, 28.08],
-  ["M7", 135.356, 79.92],
-  ["M7", 135.356, 131.76],
-  ["M7", 135.356, 183.60],
-  ["M7", 178.556, 28.08],
-  ["M7", 178.556, 79.92],
-  ["M7", 178.556, 131.76],
-  ["M7", 178.556, 183.60],
-  ["M7", 221.756, 28.08],
-  ["M7", 221.756, 79.92],
-  ["M7", 264.956, 28.08],
-  ["M7", 264.956, 79.92],
-  ["M7", 308.156, 28.08],
-  ["M7", 308.156, 79.92],
+  ["M7", 5.756, 21.60],
+  ["M7", 5.756, 64.80],
+  ["M7", 5.756, 108.00],
+  ["M7", 5.756, 151.20],
+  ["M7", 5.756, 194.40],
+  ["M7", 48.956, 21.60],
+  ["M7", 48.956, 64.80],
+  ["M7", 48.956, 108.00],
+  ["M7", 48.956, 151.20],
+  ["M7", 48.956, 194.40],
+  ["M7", 92.156, 21.60],
+  ["M7", 92.156, 64.80],
+  ["M7", 92.156, 108.00],
+  ["M7", 92.156, 151.20],
+  ["M7", 92.156, 194.40],
+  ["M7", 135.356, 21.60],
+  ["M7", 135.356, 64.80],
+  ["M7", 135.356, 108.00],
+  ["M7", 135.356, 151.20],
+  ["M7", 135.356, 194.40],
+  ["M7", 178.556, 21.60],
+  ["M7", 178.556, 64.80],
+  ["M7", 178.556, 108.00],
+  ["M7", 178.556, 151.20],
+  ["M7", 178.556, 194.40],
+  ["M7", 221.756, 21.60],
+  ["M7", 221.756, 64.80],
+  ["M7", 221.756, 108.00],
+  ["M7", 264.956, 21.60],
+  ["M7", 264.956, 64.80],
+  ["M7", 264.956, 108.00],
+  ["M7", 308.156, 21.60],
+  ["M7", 308.156, 64.80],
+  ["M7", 308.156, 108.00]
 ]
 sources.VSS = [
-  ["M7", 26.460, 28.08],
-  ["M7", 26.460, 79.92],
-  ["M7", 26.460, 131.76],
-  ["M7", 26.460, 183.60],
-  ["M7", 69.660, 28.08],
-  ["M7", 69.660, 79.92],
-  ["M7", 69.660, 131.76],
-  ["M7", 69.660, 183.60],
-  ["M7", 112.860, 28.08],
-  ["M7", 112.860, 79.92],
-  ["M7", 112.860, 131.76],
-  ["M7", 112.860, 183.60],
-  ["M7", 156.060, 28.08],
-  ["M7", 156.060, 79.92],
-  ["M7", 156.060, 131.76],
-  ["M7", 156.060, 183.60],
-  ["M7", 199.260, 28.08],
-  ["M7", 199.260, 79.92],
-  ["M7", 199.260, 131.76],
-  ["M7", 199.260, 183.60],
-  ["M7", 242.460, 28.08],
-  ["M7", 242.460, 79.92],
-  ["M7", 285.660, 28.08],
-  ["M7", 285.660, 79.92],
-  ["M7", 328.860, 28.08],
-  ["M7", 328.860, 79.92],
+  ["M7", 26.46, 21.60],
+  ["M7", 26.46, 64.80],
+  ["M7", 26.46, 108.00],
+  ["M7", 26.46, 151.20],
+  ["M7", 26.46, 194.40],
+  ["M7", 69.66, 21.60],
+  ["M7", 69.66, 64.80],
+  ["M7", 69.66, 108.00],
+  ["M7", 69.66, 151.20],
+  ["M7", 69.66, 194.40],
+  ["M7", 112.86, 21.60],
+  ["M7", 112.86, 64.80],
+  ["M7", 112.86, 108.00],
+  ["M7", 112.86, 151.20],
+  ["M7", 112.86, 194.40],
+  ["M7", 156.06, 21.60],
+  ["M7", 156.06, 64.80],
+  ["M7", 156.06, 108.00],
+  ["M7", 156.06, 151.20],
+  ["M7", 156.06, 194.40],
+  ["M7", 199.26, 21.60],
+  ["M7", 199.26, 64.80],
+  ["M7", 199.26, 108.00],
+  ["M7", 199.26, 151.20],
+  ["M7", 199.26, 194.40],
+  ["M7", 242.46, 21.60],
+  ["M7", 242.46, 64.80],
+  ["M7", 242.46, 108.00],
+  ["M7", 285.66, 21.60],
+  ["M7", 285.66, 64.80],
+  ["M7", 285.66, 108.00],
+  ["M7", 328.86, 21.60],
+  ["M7", 328.86, 64.80],
+  ["M7", 328.86, 108.00]
 ]
 
 # clock-domain crossings
