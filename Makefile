@@ -63,9 +63,14 @@ own-checks-selftest:
 	$(OPENROAD) -python -exit scripts/l_utilisation.py --selftest $(FINAL_RESULTS)/6_final.odb
 
 # the whole sign-off: every stage from a clean checkout, the sign-off command and the own checks
+# RECORD=1 writes the main figures to runs/signoff.csv in place of comparing them
 signoff: eco
 	$(MAKE) views VIEWS_RESULTS=$(FINAL_RESULTS)
 	status=0; \
-	signoff run $(CONFIG) --out build/signoff/micromesh_bounds || status=1; \
+	signoff run $(CONFIG) $(if $(RECORD),--record) --out build/signoff/micromesh_bounds || status=1; \
+	for rail in VDD VSS; do \
+		$(PYTHON_EXE) scripts/drop_map.py --rail build/signoff/micromesh_bounds/ir/$$rail.voltage.csv \
+			--supply $$([ $$rail = VDD ] && echo 0.63 || echo 0) --out build/signoff/drop_$$rail.png || status=1; \
+	done; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
