@@ -3,11 +3,11 @@ CONFIG := signoff/micromesh_bounds.toml
 PYTHON ?= python3
 CHECK_STAGE ?= place
 
-.PHONY: test check-model cases bench early
+.PHONY: test check-model cases bench mutant-proofs mutant-proofs-selftest early
 
 # continuous integration
 # the floorplan check needs legal cells with supply connections, so the flow runs through detailed placement
-test: check-model bench place floorplan-check floorplan-check-selftest early
+test: check-model bench mutant-proofs place floorplan-check floorplan-check-selftest early
 
 check-model:
 	$(PYTHON) model/test_model.py
@@ -17,6 +17,13 @@ cases:
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+# mutants that the bench cannot catch, proven equivalent to the original unit in its setting
+mutant-proofs:
+	$(PYTHON) tests/proofs/prove.py
+
+mutant-proofs-selftest:
+	$(PYTHON) tests/proofs/prove.py --selftest
 
 early: $(CHECK_STAGE)
 	signoff run $(CONFIG) --early $(CHECK_ODB) --out build/signoff/ci_early

@@ -72,6 +72,7 @@
       "+test=mixed +seed=1",
       "+test=mixed +seed=2",
       "+test=directed",
+      "+test=latency",
       "+test=backpressure",
       "+test=malformed",
       "+test=modes",

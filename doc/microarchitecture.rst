@@ -131,3 +131,133 @@ Release
 
 The output unit pulses ``record_release`` when the last beat of a group has been
 taken on ``out_*``. The record queue then frees the oldest entry.
+
+Latency
+=======
+
+A triangle that reaches an idle block with ``out_ready`` high meets no wait in
+the queues, the lanes or the banks, so its latency is set by the register
+stages of its path. The table counts ``clk`` edges from the edge on which the
+last beat of the triangle's last block is accepted (edge 0) to the edge on
+which the first beat of its group is taken, for a group that holds only the
+base-triangle box and for ``LANES = 3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - stages on the path
+     - cycles
+     - last edge
+   * - ``input_unit``
+     - pin registers, then the beat is written into the block queue
+     - 1
+     - 1
+   * - ``node_scheduler``, pass 1
+     - block read request, on the cycle after the block is committed
+     - 1
+     - 2
+   * - ``block_queue``
+     - SRAM read of beat 0 and of beat 1, one cycle each
+     - 2
+     - 4
+   * - ``displacement_decoder``
+     - capture register, coarse values, values of quarters 0 and 1, values of
+       quarters 2 and 3
+     - 4
+     - 8
+   * - ``minmax_tree``
+     - three compare stages
+     - 3
+     - 11
+   * - ``node_reduction``
+     - root and depth-1 ranges with ``done``
+     - 1
+     - 12
+   * - ``node_scheduler``, issue
+     - stored ranges, job register
+     - 2
+     - 14
+   * - ``node_arithmetic``
+     - job buffer (``Omin`` request, then ``Omax`` request), job taken by the
+       corner generator
+     - 3
+     - 17
+   * - ``corner_generator``
+     - six issue cycles (three corners, two cycles each), then two
+       midpoint-adder stages and the beat register behind the last issue
+     - 9
+     - 26
+   * - ``expansion_lane``
+     - five stages
+     - 5
+     - 31
+   * - ``box_reducer``
+     - box register
+     - 1
+     - 32
+   * - ``output_unit``, write
+     - write stage, base-triangle table write and group count
+     - 2
+     - 34
+   * - ``output_unit``, banks
+     - filling bank closed, then draining
+     - 2
+     - 36
+   * - ``output_unit``, drain
+     - table read, output register
+     - 2
+     - 38
+   * - ``out_*`` pins
+     - beat taken
+     - 1
+     - 39
+
+The record queue is not on the path. Its entry is read at edges 3 and 4 and
+loads a record slot at edge 5, and the group is placed at edge 3, both long
+before the root job is issued.
+
+Each node box adds six cycles. The corner generator holds a job for six cycles
+(``18 / LANES``), and the job buffer and the scheduler hold the next job ready,
+so the boxes of a group leave the box reducer six cycles apart. The group is
+drained once its last box is written, and that box takes the same seven cycles
+from the box register to the pins as a root (a bank write in place of the
+table write). A group with ``N`` node boxes therefore starts ``39 + 6 N``
+cycles after edge 0, and its beats leave one a cycle, since the drain issues a
+bank read every cycle and each read takes one cycle.
+
+For levels 4 and 5 the last beat can also wait in the skid buffer, because the
+pass-1 read of the block before it wins the block-queue port. When the beats
+are offered back to back, that read takes exactly the two cycles after edge 0,
+so the beat is written at edge 3 and every later edge moves by two. With gaps
+in the input the wait is between zero and two cycles. One-block triangles
+never wait, because their block is read only after both its beats are written.
+
+.. list-table:: Latency at ``MODE.DEPTH`` = 3, beats offered back to back
+   :header-rows: 1
+
+   * - level
+     - node boxes
+     - input wait
+     - first beat
+     - last beat
+   * - 0 to 2
+     - 0
+     - 0
+     - 39
+     - 39
+   * - 3
+     - 4
+     - 0
+     - 63
+     - 67
+   * - 4
+     - 20
+     - 2
+     - 161
+     - 181
+   * - 5
+     - 84
+     - 2
+     - 545
+     - 629

@@ -523,6 +523,36 @@ The root box is written into the base-triangle table at most 44 cycles after
 the last beat of the triangle's last block is accepted, with the lanes free and
 ``out_ready`` high.
 
+A triangle that reaches an idle block, in which the groups of all earlier
+triangles have been sent, has a fixed latency while ``out_ready`` is held high.
+The first beat of its group is transferred exactly ``39 + 6 N`` ``clk`` cycles
+after the edge on which the last beat of its last block is accepted, where
+``N`` is the number of node boxes in the group. The other beats of the group
+follow on consecutive cycles. For levels 4 and 5, two cycles are added when the
+triangle's beats are offered back to back (``in_valid`` high from the first
+record beat to the last block beat), because the last block beat is then
+written behind the read of the block before it. Gaps in the input can take
+off one or both of these cycles. The figures hold for ``LANES = 3``.
+
+.. list-table:: Latency of a triangle in an idle block, ``MODE.DEPTH`` = 3, beats back to back
+   :header-rows: 1
+
+   * - level
+     - first beat (cycles)
+     - last beat (cycles)
+   * - 0 to 2
+     - 39
+     - 39
+   * - 3
+     - 63
+     - 67
+   * - 4
+     - 161
+     - 181
+   * - 5
+     - 545
+     - 629
+
 Memories
 ========
 

@@ -46,6 +46,13 @@ that makes no progress.
    * - ``directed``
      - level-3 triangles straight after reset and back to back, levels 0 to 2
        plain and predicted with padding 0 and 2047, and the arithmetic cases
+   * - ``latency``
+     - 16 triangles of levels 0 to 5 at ``MODE.DEPTH`` 3 to 0, each offered
+       back to back once every earlier group has been sent, with ``out_ready``
+       high; the first beat of each group must be taken exactly at the latency
+       given in the specification (Rate and latency) and the other beats on
+       consecutive cycles, and the run fails unless ``CAPABILITY`` shows three
+       lanes
    * - ``backpressure``
      - 300 level-0 triangles with ``out_ready`` low for 2,000 cycles
        (``STATUS.OUTSTANDING`` must reach 64), then a level-5 group followed by
@@ -76,9 +83,51 @@ design work and are not part of continuous integration.
 Sign-off checks
 ===============
 
-``signoff run signoff/micromesh_bounds.toml --only lock,design,bench,mutants``
-runs in continuous integration. Coverage, gate-level simulation and the layout
-and timing checks run in the full sign-off.
+``signoff run signoff/micromesh_bounds.toml --only lock,design,bench,coverage,mutants``
+runs in continuous integration. Gate-level simulation and the layout and timing
+checks run in the full sign-off.
+
+Mutant proofs
+=============
+
+The sign-off command's draw leaves two mutants that no testbench can catch at
+the ports. Each is proven equivalent to the original unit instead.
+``make mutant-proofs`` runs ``tests/proofs/prove.py``, which copies the unit with
+the one mutated line into ``build/proofs`` and has Yosys prove that the copy
+and the original agree in every cycle from an all-zero start
+(``sat -tempinduct -prove-asserts -set-assumes -set-init-zero -verify -maxsteps 12``).
+A proof that is not closed within 12 steps fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - result
+     - assumption
+   * - record queue, bit 5 of ``allocate_pointer - release_pointer`` stuck at 0
+       in ``full``
+     - outputs, the pins of both SRAMs and the bound of 64 outstanding entries
+       agree, induction length 1
+     - an entry is released only while one is allocated, which the output
+       unit gives by releasing one entry for each group sent; this is not
+       proven at the top level
+   * - offset unit, ``tag[LATENCY-1]`` valid bit stuck at 1 in the Omax write
+       enable
+     - outputs and both banks agree, with the mutated unit fed the original's
+       inputs inside ``node_arithmetic`` (``LANES = 3``), induction length 7
+     - the core reset lasts at least two cycles, as the reset synchroniser
+       gives it with ``test_mode`` low; with a one-cycle reset the mutant does
+       write a bank
+
+The offset-unit proof runs on an ungated clock, which matches the block
+because every clock gate is open during reset. ``make mutant-proofs-selftest``
+feeds the proofs a change that is not equivalent for each unit and a real
+mutant with too few steps, and all three must fail. The sign-off command does
+not read these proofs, so its mutants check still lists both as survivors.
+
+The third survivor of the earlier draws, the arithmetic clock gate with its
+clock inverted, moves every output beat one cycle early and changes no value.
+The ``latency`` run now catches it.
 
 Project checks
 ==============

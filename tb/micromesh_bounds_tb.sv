@@ -207,6 +207,8 @@ module micromesh_bounds_tb;
   int beats_taken = 0;
   int triangles_started = 0;
   longint triangle_start [GROUP_SLOTS];
+  longint triangle_end [GROUP_SLOTS];
+  logic drive_isolated = 1'b0;
   logic depth_request = 1'b0;
   logic [1:0] depth_wanted = 2'd3;
 
@@ -272,6 +274,8 @@ module micromesh_bounds_tb;
           triangle_start[triangles_started] = cycle;
           triangles_started++;
         end
+        if (in_last && triangles_started > 0 && triangles_started <= GROUP_SLOTS)
+          triangle_end[triangles_started - 1] = cycle;
         drive_index++;
         beats_taken++;
       end
@@ -291,6 +295,9 @@ module micromesh_bounds_tb;
       end else if (drive_triangle < case_tri_count[drive_case] && drive_index == int'(entry[15:0])) begin
         if (drive_triangle == drive_stop_at) begin
           drive_held = 1'b1;
+          present_nothing();
+        end else if (drive_isolated && groups_seen < drive_triangle) begin
+          // every earlier group out, so the triangle enters an idle block
           present_nothing();
         end else if (entry[17:16] != mode_depth) begin
           // a new depth must be complete on APB before the triangle's first beat is offered
@@ -370,6 +377,7 @@ module micromesh_bounds_tb;
   int groups_since_reset = 0;
   logic group_open = 1'b0;
   longint group_start [GROUP_SLOTS];
+  longint group_end [GROUP_SLOTS];
   logic [31:0] errors_expected = '0;
 
   function automatic string describe_beat(logic [256:0] beat);
@@ -397,6 +405,7 @@ module micromesh_bounds_tb;
       if (!group_open && groups_seen < GROUP_SLOTS) group_start[groups_seen] = cycle;
       group_open = !out_last;
       if (out_last) begin
+        if (groups_seen < GROUP_SLOTS) group_end[groups_seen] = cycle;
         groups_seen++;
         groups_since_reset++;
       end
@@ -793,6 +802,51 @@ module micromesh_bounds_tb;
     #(CORE_RESET_PS * 1ps);
     rst_n = 1'b1;
     finish_case(arith, 10000);
+  endtask
+
+  // latency of isolated triangles
+  localparam int LATENCY_CYCLES = 39;
+  localparam int BOX_CYCLES = 6;
+  localparam int WRITE_WAIT_CYCLES = 2;
+
+  task automatic run_latency();
+    int handle;
+    int first;
+    int size;
+    int level;
+    int expected;
+    int measured;
+    logic [31:0] value;
+    load_case("latency", handle);
+
+    read_register(ADDR_CAPABILITY, value);
+    if (value[7:0] != 8'd3) fail($sformatf("latencies are given for 3 lanes, CAPABILITY shows %0d", value[7:0]));
+
+    drive_isolated = 1'b1;
+    valid_percent = 100;
+    ready_percent = 100;
+    run_case(handle, 20000);
+    drive_isolated = 1'b0;
+
+    first = case_out_first[handle];
+    for (int group = 0; group < groups_seen; group++) begin
+      size = 1;
+      while (!out_words[first + size - 1][256]) size++;
+      level = int'(out_words[first][226:224]);
+
+      // levels 4 and 5 sent back to back write their last block beat behind the read of the block before it
+      expected = LATENCY_CYCLES + BOX_CYCLES * (size - 1) + (level >= 4 ? WRITE_WAIT_CYCLES : 0);
+      measured = int'(group_start[group] - triangle_end[group]);
+      $display("latency: triangle %0d level %0d beats %0d first beat %0d cycles after the last input beat",
+               group, level, size, measured);
+      if (measured != expected)
+        fail($sformatf("triangle %0d (level %0d, %0d beats): first output beat %0d cycles after the last input beat, expected %0d",
+                       group, level, size, measured, expected));
+      if (group_end[group] - group_start[group] != size - 1)
+        fail($sformatf("triangle %0d: %0d beats sent over %0d cycles", group, size,
+                       group_end[group] - group_start[group] + 1));
+      first += size;
+    end
   endtask
 
   // back-pressure
@@ -1328,6 +1382,7 @@ module micromesh_bounds_tb;
       "workload": run_workload();
       "mixed": run_mixed();
       "directed": run_directed();
+      "latency": run_latency();
       "backpressure": run_backpressure();
       "malformed": run_malformed();
       "modes": run_modes();

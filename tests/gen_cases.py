@@ -281,6 +281,24 @@ def arithmetic_case():
     check_group_sizes("d_arith", stream, out_beats, levels)
 
 
+def latency_case():
+    rng = random.Random(101)
+    stream = Stream()
+    levels = []
+    for level in range(6):
+        for predicted in (False, True):
+            stream.add(*make_triangle(rng, level, predicted=predicted))
+            levels.append(level)
+
+    # fewer node boxes under a lower MODE.DEPTH
+    for level, depth in ((5, 2), (4, 1), (5, 0), (3, 0)):
+        stream.add(*make_triangle(rng, level), depth=depth)
+        levels.append(level)
+
+    out_beats = write_case("latency", stream, "isolated triangles of levels 0 to 5, MODE.DEPTH 3 to 0")
+    check_group_sizes("latency", stream, out_beats, levels)
+
+
 # malformed cases
 
 def field_fault_case():
@@ -510,6 +528,7 @@ def main():
     well_formed_case("d_level3", "level-3 triangles back to back", [3] * 8, 21)
     used_slot_case()
     arithmetic_case()
+    latency_case()
 
     well_formed_case("bp_flat", "level-0 triangles for back-pressure", [0] * 300, 11)
     well_formed_case("bp_deep", "a level-5 group followed by level-0 triangles", [5] + [0] * 40 + [4] + [0] * 10, 12)

@@ -81,10 +81,12 @@ project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 
 | command | does |
 |---|---|
-| `make test` | the continuous-integration test: model self-test, the lock, design, bench, coverage and mutant checks, the flow through placement, the floorplan check and `signoff run --early` on the placed database |
+| `make test` | the continuous-integration test: model self-test, the lock, design, bench, coverage and mutant checks, the mutant proofs, the flow through placement, the floorplan check and `signoff run --early` on the placed database |
 | `make signoff` | every stage from a clean checkout to GDS, the hand-off views, `signoff run` and the project's own checks |
 | `make check-model` | the reference model's self-test |
 | `make bench` | `signoff run ... --only lock,design,bench,coverage,mutants` |
+| `make mutant-proofs` | equivalence proofs of two mutants that the bench cannot catch (`tests/proofs`) |
+| `make mutant-proofs-selftest` | the same proofs fed a mutant that is not equivalent and a proof cut short, which must both fail |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages, into `build/flow` |
 | `make eco` | repair on the routed database, into the `eco` variant |
 | `make views` | GDS, LEF, netlist, SPEF, SDC and Liberty at SS, TT and FF in `build/views` |
