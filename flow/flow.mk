@@ -5,14 +5,16 @@ OPENROAD ?= openroad
 FLOW_WORK := $(CURDIR)/build/flow
 FLOW_PLATFORM := $(CURDIR)/build/platform/asap7
 FLOW_RESULTS := $(FLOW_WORK)/results/asap7/micromesh_bounds/base
+FLOW_LOGS := $(FLOW_WORK)/logs/asap7/micromesh_bounds/base
 SYNTH_ODB := $(FLOW_RESULTS)/1_synth.odb
 PLACED_ODB := $(FLOW_RESULTS)/3_place.odb
 GLOBAL_ODB := $(FLOW_RESULTS)/3_3_place_gp.odb
-CHECK_STAGE ?= place
-CHECK_ODB ?= $(PLACED_ODB)
+CHECK_ODB ?= $(if $(filter global-place,$(CHECK_STAGE)),$(GLOBAL_ODB),$(PLACED_ODB))
+CHECK_FLAGS := $(if $(filter global-place,$(CHECK_STAGE)),--global-placement)
 
+# placement and routing repeat exactly only at one thread count, so the sign-off runs pin 10
+FLOW_CORES ?= 10
 # DFFHQx4 has no scan twin. The list goes on the command line because the platform's config.mk sets its own.
-FLOW_CORES ?= 8
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
@@ -24,59 +26,97 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 platform:
 	$(PYTHON) scripts/make_platform.py --output $(FLOW_PLATFORM)
 
+# stages
+# a stage is skipped while its key, over the content of its inputs, its command line and the key of the
+# stage before, matches the one in build/flow/keys, which is written only after the stage's results
+STAGES := synth floorplan global-place place cts grt route finish eco
+STAGE = @$(PYTHON) flow/stage.py $@ --keys $(FLOW_WORK)/keys --order "$(STAGES)" \
+	--inputs "$($@_inputs)" --results "$($@_results)" --command '$(subst ','\'',$($@_command))'
+
+FLOW_RTL = $(shell $(PYTHON) -c "import json; print(*json.load(open('design.json'))['files'])")
+
+# the platform copy holds its own path, so the kit and the script that copies it are keyed instead
+synth_inputs = $(FLOW_RTL) constraints/func.sdc flow/config.mk scripts/make_platform.py $(FLOW_HOME)/platforms/asap7 \
+	$(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts $(FLOW_HOME)/util
+synth_results = $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v 1_synth.odb 1_synth.sdc)
+synth_command = $(ORFS) clean_synth && $(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
 synth: platform
-	$(ORFS) synth
+	$(STAGE) --probe "yosys -V" --probe "$(OPENROAD) -version"
 
-# ORFS does not track its hooks, so a changed script clears the stages that source it
-$(FLOW_WORK)/floorplan.stamp: flow/config.mk flow/floorplan.py flow/pdn.tcl flow/scan_swap.tcl
-	$(ORFS) clean_floorplan clean_place
-	mkdir -p $(dir $@) && touch $@
+floorplan_inputs = flow/floorplan.py flow/pdn.tcl flow/scan_swap.tcl
+floorplan_results = $(addprefix $(FLOW_WORK)/floorplan/,outline.mk macros.tcl pins.tcl) \
+	$(addprefix $(FLOW_RESULTS)/,2_floorplan.odb 2_floorplan.sdc)
+floorplan_command = $(OPENROAD) -python -exit flow/floorplan.py --odb $(SYNTH_ODB) --output $(FLOW_WORK)/floorplan \
+	&& $(ORFS) clean_floorplan && $(ORFS) do-floorplan
 
-$(FLOW_WORK)/place.stamp: flow/config.mk flow/scan_enable.tcl flow/scan_stitch.tcl
-	$(ORFS) clean_place
-	mkdir -p $(dir $@) && touch $@
+floorplan: synth
+	$(STAGE)
 
-floorplan: synth $(FLOW_WORK)/floorplan.stamp
-	$(OPENROAD) -python -exit flow/floorplan.py --odb $(SYNTH_ODB) --output $(FLOW_WORK)/floorplan
-	$(ORFS) floorplan
+global-place_inputs = flow/scan_enable.tcl flow/supply_connect.tcl
+global-place_results = $(addprefix $(FLOW_RESULTS)/,3_1_place_gp_skip_io.odb 3_2_place_iop.odb 3_3_place_gp.odb)
+global-place_command = $(ORFS) clean_place && $(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-place: floorplan $(FLOW_WORK)/place.stamp
-	$(ORFS) place
+global-place: floorplan
+	$(STAGE)
 
-global-place: floorplan $(FLOW_WORK)/place.stamp
-	$(ORFS) $(GLOBAL_ODB)
+place_inputs = flow/scan_enable.tcl flow/scan_stitch.tcl
+place_results = $(addprefix $(FLOW_RESULTS)/,3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc)
+place_command = $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-$(FLOW_WORK)/cts.stamp: flow/backend.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/sram_clocks.tcl constraints/func.sdc
-	$(ORFS) clean_cts clean_route clean_finish
-	mkdir -p $(dir $@) && touch $@
+place: global-place
+	$(STAGE)
 
-cts: place $(FLOW_WORK)/cts.stamp
-	$(ORFS) cts
+# flow/backend.mk holds the settings from the clock tree on, so the stages before do not read it
+cts_inputs = flow/backend.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/sram_clocks.tcl flow/scan_enable.tcl \
+	constraints/func.sdc
+cts_results = $(addprefix $(FLOW_RESULTS)/,4_1_cts.odb 4_cts.odb 4_cts.sdc)
+cts_command = $(ORFS) clean_cts && $(ORFS) do-cts
+
+cts: place
+	$(STAGE)
+
+grt_results = $(addprefix $(FLOW_RESULTS)/,5_1_grt.odb 5_1_grt.sdc)
+grt_command = $(ORFS) clean_route && $(ORFS) do-5_1_grt
 
 grt: cts
-	$(ORFS) grt
+	$(STAGE)
 
-route: cts
-	$(ORFS) route
+route_results = $(addprefix $(FLOW_RESULTS)/,5_2_route.odb 5_3_fillcell.odb 5_route.odb 5_route.sdc)
+route_command = $(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: grt
+	$(STAGE)
+
+finish_inputs = flow/final_prepare.tcl
+finish_results = $(addprefix $(FLOW_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.sdc 6_final.odb 6_final.def 6_final.v \
+	6_final.spef 6_final.gds) $(FLOW_LOGS)/6_report.log
+finish_command = $(ORFS) clean_finish && $(ORFS) do-finish do-gds
 
 finish: route
-	$(ORFS) finish
+	$(STAGE) --probe "klayout -v"
 
 # ECO on the routed database, written as the eco variant
-# the variant adds the SLVT library, whose cells replace LVT ones in place
+# the variant adds the SLVT and RVT libraries, whose cells replace LVT ones in place
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/micromesh_bounds/eco
 ECO_SETUP_MARGIN ?= 5
-ECO_ORFS = $(ORFS) FLOW_VARIANT=eco ASAP7_USE_VT="LVT SLVT"
+ECO_HOLD_MARGIN ?= 10
+ECO_HOLD_SETUP_GUARD ?= 60
+ECO_ORFS = $(ORFS) FLOW_VARIANT=eco ASAP7_USE_VT="LVT SLVT RVT"
 
-eco: finish flow/eco.tcl
-	mkdir -p $(ECO_RESULTS)
-	cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc
-	rm -f $(ECO_RESULTS)/6_1_fill.odb $(FLOW_WORK)/logs/asap7/micromesh_bounds/eco/6_report.log
-	$(ECO_ORFS) ECO_SOURCE=$(FLOW_RESULTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run
-	# ORFS pipes the run through tee, so its exit status is lost and the database is the proof
-	test -s $(ECO_RESULTS)/6_1_fill.odb
-	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
+eco_inputs = flow/eco.tcl flow/final_prepare.tcl
+eco_results = $(addprefix $(ECO_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.sdc 6_final.odb 6_final.def 6_final.v 6_final.spef \
+	6_final.gds) $(FLOW_WORK)/logs/asap7/micromesh_bounds/eco/6_report.log
+# ORFS pipes the run through tee, so its exit status is lost and the database is the proof
+eco_command = mkdir -p $(ECO_RESULTS) && $(ECO_ORFS) clean_finish \
+	&& cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc \
+	&& $(ECO_ORFS) ECO_SOURCE=$(FLOW_RESULTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_SETUP_GUARD=$(ECO_HOLD_SETUP_GUARD) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run \
+	&& test -s $(ECO_RESULTS)/6_1_fill.odb \
+	&& $(ECO_ORFS) do-6_final.sdc do-6_report do-gds
+
+eco: finish
+	$(STAGE)
 
 place-timing: place
 	SLOW_LIBS="$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(FLOW_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_LVT_SS_nldm_*)) \
@@ -86,11 +126,11 @@ place-timing: place
 
 floorplan-check: $(CHECK_STAGE)
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --odb $(CHECK_ODB) \
-		--platform $(FLOW_PLATFORM) --config flow/config.mk
+		--platform $(FLOW_PLATFORM) --config flow/config.mk $(CHECK_FLAGS)
 
 floorplan-check-selftest: $(CHECK_STAGE)
 	$(OPENROAD) -python -exit scripts/check_floorplan.py --odb $(CHECK_ODB) \
-		--platform $(FLOW_PLATFORM) --config flow/config.mk --selftest
+		--platform $(FLOW_PLATFORM) --config flow/config.mk $(CHECK_FLAGS) --selftest
 
 clean-flow:
 	rm -rf $(FLOW_WORK)

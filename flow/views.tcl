@@ -11,9 +11,9 @@ if {$parasitics ni {extract placement}} {
   error "VIEWS_PARASITICS is '$parasitics', expected extract or placement"
 }
 
-# the cell libraries of one corner; the ECO swaps some cells to SLVT, so both flavours are read
+# the cell libraries of one corner; the ECO swaps some cells to SLVT for setup and to RVT for hold
 proc read_corner {platform corner args} {
-  foreach flavour {LVT SLVT} {
+  foreach flavour {LVT SLVT RVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
       set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*]
       if {[llength $found] != 1} {

@@ -4,7 +4,7 @@ set name micromesh_bounds
 set platform $::env(VIEWS_PLATFORM)
 set sdc $::env(VIEWS_CHECK_SDC)
 
-foreach flavour {LVT SLVT} {
+foreach flavour {LVT SLVT RVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
     set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*]
     if {[llength $found] != 1} {

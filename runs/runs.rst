@@ -61,3 +61,11 @@ Runs
      - 0
      - 1 router marker, 0 beyond stock rules
      - 18,059 final
+   * - 07 content keys, CI at global placement
+     - detailed placement (6 threads)
+     -
+     -
+     -
+     - not routed
+     - not run
+     - 28,693 with macros at synthesis

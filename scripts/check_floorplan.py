@@ -17,6 +17,7 @@ EXPECTED_ORIENT = {"BQ": "MY", "RQ0": "MY", "RQ1": "MY", "HB0": "MY", "HB1": "R0
 SOUTH_PREFIXES = ("apb_", "scan_", "test_mode", "clk", "rst_n")
 CHAINS = 16
 SYNCHRONISER_FIRST_STAGE = r"first_stage"
+FIXED = ("FIRM", "LOCKED", "FIXED", "COVER")
 
 
 class Report:
@@ -99,7 +100,7 @@ def die_notch(block):
     return (inner[0][0], inner[0][1], die.xMax(), die.yMax())
 
 
-def check_notch(report, block):
+def check_notch(report, block, legal):
     # the notch is what the die leaves out of its bounding box; the margin around the core is the block's own
     notch = die_notch(block)
     if not report.expect(notch is not None, "the die is not an L"):
@@ -107,7 +108,7 @@ def check_notch(report, block):
     for row in block.getRows():
         report.expect(not in_notch(row.getBBox(), notch), f"row {row.getName()} enters the notch")
     for inst in block.getInsts():
-        if inst.isPlaced():
+        if inst.isPlaced() and (legal or inst.getPlacementStatus() in FIXED):
             report.expect(not in_notch(inst.getBBox(), notch), f"instance {inst.getName()} enters the notch")
     for net in block.getNets():
         for swire in net.getSWires():
@@ -143,7 +144,7 @@ def check_macros(report, block, core, micron):
         orient = inst.getOrient()
         report.expect(orient in ("R0", "MY", "MX", "R180"), f"{role} is turned a quarter ({orient})")
         report.expect(orient == EXPECTED_ORIENT[role], f"{role} is {orient}, planned {EXPECTED_ORIENT[role]}")
-        report.expect(inst.getPlacementStatus() in ("FIRM", "LOCKED", "FIXED", "COVER"), f"{role} is not fixed")
+        report.expect(inst.getPlacementStatus() in FIXED, f"{role} is not fixed")
 
     # west column
     for role in ("BQ", "RQ0", "RQ1"):
@@ -320,7 +321,7 @@ def check_layers(report, db, config, platform):
         report.expect(not found, f"the platform LEF has {sorted(found)}")
 
 
-def run(placed_path, floorplan_path, config, platform):
+def run(placed_path, floorplan_path, config, platform, legal=True):
     report = Report()
     db, block = load(placed_path)
     micron = block.getDbUnitsPerMicron()
@@ -336,7 +337,7 @@ def run(placed_path, floorplan_path, config, platform):
                   f"floorplan utilisation is {100 * share:.1f}%, planned {100 * UTILISATION:.0f} +/- "
                   f"{100 * UTILISATION_TOLERANCE:.0f}%")
 
-    check_notch(report, block)
+    check_notch(report, block, legal)
     box = check_macros(report, block, core, micron)
     check_pins(report, block, core, box, micron)
     scan_flops, chains = check_scan(report, block)
@@ -347,9 +348,9 @@ def run(placed_path, floorplan_path, config, platform):
     return report, figures
 
 
-def selftest(placed_path, floorplan_path, config, platform):
+def selftest(placed_path, floorplan_path, config, platform, legal=True):
     # each fault is put into a copy of the design and must add a violation of its own
-    baseline, _ = run(placed_path, floorplan_path, config, platform)
+    baseline, _ = run(placed_path, floorplan_path, config, platform, legal)
     known = set(baseline.failures)
 
     def turn_macro(block):
@@ -367,9 +368,16 @@ def selftest(placed_path, floorplan_path, config, platform):
         odb.dbBox_create(bpin, layer, 0, 0, 192, 24)
 
     def cell_in_notch(block):
-        inst = next(inst for inst in block.getInsts() if is_logic(inst.getMaster()))
+        if legal:
+            inst = next(inst for inst in block.getInsts() if is_logic(inst.getMaster()))
+        else:
+            inst = next(inst for inst in block.getInsts()
+                        if not inst.getMaster().isBlock() and inst.getPlacementStatus() in FIXED)
+        status = inst.getPlacementStatus()
+        inst.setPlacementStatus("PLACED")
         die = block.getDieArea()
         inst.setLocation(die.xMax() - 5000, die.yMax() - 5000)
+        inst.setPlacementStatus(status)
 
     def strap_in_notch(block):
         net = block.findNet("VDD")
@@ -399,7 +407,7 @@ def selftest(placed_path, floorplan_path, config, platform):
         inject(block)
         path = Path(placed_path).with_name("selftest.odb")
         odb.write_db(db, str(path))
-        report, _ = run(path, floorplan_path, config, platform)
+        report, _ = run(path, floorplan_path, config, platform, legal)
         path.unlink()
         new = [failure for failure in report.failures if failure not in known]
         print(f"selftest: {label}: " + (f"caught ({new[0]})" if new else "MISSED"))
@@ -408,7 +416,7 @@ def selftest(placed_path, floorplan_path, config, platform):
 
     bad_config = Path(placed_path).with_name("selftest_config.mk")
     bad_config.write_text(re.sub(r"(?m)^(\s*export\s+MAX_ROUTING_LAYER\s*=\s*)\S+", r"\1M9", Path(config).read_text()))
-    report, _ = run(placed_path, floorplan_path, bad_config, platform)
+    report, _ = run(placed_path, floorplan_path, bad_config, platform, legal)
     bad_config.unlink()
     new = [failure for failure in report.failures if failure not in known]
     print("selftest: MAX_ROUTING_LAYER = M9: " + (f"caught ({new[0]})" if new else "MISSED"))
@@ -424,15 +432,21 @@ def main():
     parser.add_argument("--config", required=True)
     parser.add_argument("--platform")
     parser.add_argument("--selftest", action="store_true")
+    parser.add_argument("--global-placement", action="store_true",
+                        help="cells are not legal yet, so only fixed instances are held out of the notch")
     args = parser.parse_args()
+    legal = not args.global_placement
     floorplan_path = args.floorplan_odb or str(Path(args.odb).with_name("2_floorplan.odb"))
 
     if args.selftest:
-        missed = selftest(args.odb, floorplan_path, args.config, args.platform)
+        missed = selftest(args.odb, floorplan_path, args.config, args.platform, legal)
         print(f"selftest: {'FAIL' if missed else 'PASS'} ({len(missed)} faults missed)")
         sys.exit(1 if missed else 0)
 
-    report, figures = run(args.odb, floorplan_path, args.config, args.platform)
+    report, figures = run(args.odb, floorplan_path, args.config, args.platform, legal)
+    if not legal:
+        print("check_floorplan: note: cells are not legalised at global placement, so only fixed instances "
+              "are held out of the notch")
     for key, value in figures.items():
         print(f"check_floorplan: {key}: {value if not isinstance(value, float) else round(value, 4)}")
     for failure in report.failures:

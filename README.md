@@ -66,10 +66,9 @@ Open items beyond the sign-off checks:
 - The LEF abstract blocks the notch on every layer and has the full rectangle
   as its size, so the box compressor cannot yet be placed in the notch against
   it at the top level.
-- Continuous integration takes about 32 minutes (1,903 s on commit `c4e63eb`),
-  over the 20-minute aim. Placement alone is about 17 minutes.
-- ORFS reruns a stage when its inputs are newer, not when their content
-  changes, and a stage that failed leaves a log that later runs take as done.
+- Continuous integration takes about 21 minutes on six cores (1,283 s and
+  1,305 s, run 07), over the 20-minute aim. Synthesis (one thread) and global
+  placement bound it.
 - The margins that hold are thin: hold at FF +5.5 ps, port registers 41.9 of
   45.5 ps, drop 2.95 % of 3 %.
 
@@ -81,18 +80,18 @@ project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 
 | command | does |
 |---|---|
-| `make test` | the continuous-integration test: model self-test, the lock, design, bench, coverage and mutant checks, the mutant proofs, the flow through placement, the floorplan check and `signoff run --early` on the placed database |
-| `make signoff` | every stage from a clean checkout to GDS, the hand-off views, `signoff run` and the project's own checks |
+| `make test` | the continuous-integration test: model self-test, the lock, design, bench, coverage and mutant checks, the mutant proofs, the flow through global placement, the floorplan check and `signoff run --early` on the globally placed database |
+| `make signoff` | every stage from a clean checkout to GDS, the hand-off views, `signoff run` and the project's own checks (`RECORD=1` writes `runs/signoff.csv`) |
 | `make check-model` | the reference model's self-test |
 | `make bench` | `signoff run ... --only lock,design,bench,coverage,mutants` |
 | `make mutant-proofs` | equivalence proofs of two mutants that the bench cannot catch (`tests/proofs`) |
 | `make mutant-proofs-selftest` | the same proofs fed a mutant that is not equivalent and a proof cut short, which must both fail |
-| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages, into `build/flow` |
+| `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages, into `build/flow`, each run again only when the content of its inputs changes |
 | `make eco` | repair on the routed database, into the `eco` variant |
 | `make views` | GDS, LEF, netlist, SPEF, SDC and Liberty at SS, TT and FF in `build/views` |
 | `make own-checks` | four-state reset check, throughput, root latency, scan shift, SLVT share, M8 and M9 shapes, utilisation of the L |
 | `make own-checks-selftest` | the same scripts fed with faults that each must catch |
-| `make floorplan-check` | the placed design held to the floorplan and scan targets |
+| `make floorplan-check` | the globally placed design held to the floorplan, supply and scan targets |
 
 `build/` is not committed. Every result rebuilds from the committed files.
 
