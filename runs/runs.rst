@@ -69,3 +69,11 @@ Runs
      - not routed
      - not run
      - 28,693 with macros at synthesis
+   * - 08 marker and feed points
+     - sign-off (FAIL: hold at FF, clock slew at TT)
+     - +15.7 (SS, func)
+     - 0
+     - -0.3 (FF)
+     - 0
+     - 0 router markers, 0 beyond stock rules
+     - 18,091 final
