@@ -6,7 +6,7 @@ CHECK_STAGE ?= global-place
 .PHONY: test check-model cases bench mutant-proofs mutant-proofs-selftest early
 
 # continuous integration
-test: check-model bench mutant-proofs global-place floorplan-check floorplan-check-selftest early
+test: check-model bench mutant-proofs global-place floorplan-check floorplan-check-selftest floorplan-selftest early
 
 check-model:
 	$(PYTHON) model/test_model.py

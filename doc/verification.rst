@@ -181,3 +181,32 @@ each one faults that it must catch.
 
 The block is flat, so there is no hierarchy to time flat and no flat-timing
 script.
+
+Flow and view checks
+====================
+
+These checks run inside the flow and the views step and stop them on a
+failure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - checks
+     - self-test faults
+   * - ``flow/floorplan.py``
+     - the netlist fills the fixed L at 50% to 54%; every SRAM signal pin is
+       on the M4 tracks and at least 72 nm from every other macro
+     - a netlist 10% larger, the record queues abutted, a table SRAM moved
+       half a track
+   * - ``scripts/check_floorplan.py``
+     - the globally placed design against the floorplan and scan targets
+       (continuous integration) and the placed design (full flow)
+     - ``make floorplan-check-selftest``
+   * - ``scripts/check_views.py``
+     - the hand-off views: the L-shaped abstract with nothing in the notch,
+       pins on their edges, feed points on their straps, models per corner in
+       order and with every arc, self-contained SDC read by OpenSTA without a
+       warning or unconstrained endpoint, the LVS netlist and the output pin
+       order
+     - 27 planted faults (``make views-selftest``)

@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: platform synth floorplan place global-place place-timing floorplan-check floorplan-check-selftest cts grt route finish eco clean-flow
+.PHONY: floorplan-selftest platform synth floorplan place global-place place-timing floorplan-check floorplan-check-selftest cts grt route finish eco clean-flow
 
 platform:
 	$(PYTHON) scripts/make_platform.py --output $(FLOW_PLATFORM)
@@ -134,3 +134,7 @@ floorplan-check-selftest: $(CHECK_STAGE)
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
+
+# the floorplan step's own checks fed an abutted stack, an off-grid SRAM and a larger netlist
+floorplan-selftest: synth
+	$(OPENROAD) -python -exit flow/floorplan.py --odb $(SYNTH_ODB) --output $(FLOW_WORK)/floorplan_selftest --selftest
