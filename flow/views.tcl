@@ -12,10 +12,12 @@ if {$parasitics ni {extract placement}} {
 }
 
 # the cell libraries of one corner; the ECO swaps some cells to SLVT for setup and to RVT for hold
+# the library versions that the platform's flow reads (the kit also ships a later SIMPLE RVT FF)
+set ::library_dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 proc read_corner {platform corner args} {
   foreach flavour {LVT SLVT RVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
-      set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_*]
+      set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_[dict get $::library_dates $group]*]
       if {[llength $found] != 1} {
         error "expected one $group $flavour $corner library in $platform/lib/NLDM, found [llength $found]"
       }

@@ -4,9 +4,11 @@ set name micromesh_bounds
 set platform $::env(VIEWS_PLATFORM)
 set sdc $::env(VIEWS_CHECK_SDC)
 
+# the library versions that the platform's flow reads (the kit also ships a later SIMPLE RVT FF)
+set ::library_dates {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
 foreach flavour {LVT SLVT RVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
-    set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*]
+    set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_[dict get $::library_dates $group]*]
     if {[llength $found] != 1} {
       error "expected one $group $flavour SS library in $platform/lib/NLDM, found [llength $found]"
     }
