@@ -2,68 +2,18 @@
 Integration notes
 =================
 
-Ports and timing
-================
+The builder places twelve instances of ``micromesh_bounds``, one in each
+graphics processing cluster, each with the box compressor in its notch. The
+block is hardened flat on the seven-layer ASAP7 stack (M1 to M7) and handed
+over as the views below. Every figure here comes from run 09, the release run
+(layout built from commit ``3d9f59b``, views and sign-off at ``be1eed0``,
+release 1.0), unless another run is named. Runs are recorded in ``runs/``.
 
-The block has one core clock, ``clk`` (909 ps), and one APB clock,
-``apb_clk`` (5 ns), with no phase relation between them. Both enter on the
-south edge. Port budgets count from the mean clock arrival at the port
-registers.
-
-.. list-table::
-   :header-rows: 1
-
-   * - interface
-     - budget outside the block
-   * - ``in_*``
-     - 455 ps input delay on ``in_valid``, ``in_data``, ``in_kind``,
-       ``in_last`` and 455 ps output delay on ``in_ready``
-   * - ``out_*``
-     - 320 ps output delay on ``out_valid``, ``out_data``, ``out_last`` and
-       320 ps input delay on ``out_ready``
-   * - APB
-     - 2.5 ns each way
-
-Every port is driven as if by ``BUFx4_ASAP7_75t_L`` and every output is
-loaded with 4 fF. Every stream port is registered at the pin except
-``out_ready``, which reaches the load enable of the output register through
-logic.
-
-Resets and modes
-================
-
-``rst_n`` and ``apb_rst_n`` are asynchronous, active low and synchronised
-inside the block. Their minimum lengths (40 ns and 20 ns, with the clocks
-running) are given in the specification's section on clocks and resets.
-``test_mode`` and ``scan_en`` must be 0 in functional operation.
-
-Output pin order
-================
-
-The output stream lands on the vertical inner edge of the notch, on M4, in this
-order from the south end upward: ``out_valid``, ``out_ready``, ``out_last``,
-then ``out_data[0]`` to ``out_data[255]``. The box compressor's pins must follow
-the same order to keep the bus straight.
-
-Notch
+Views
 =====
 
-The northeast notch (0.4 W by 0.45 H of the block's bounding box) holds no
-rows, cells, wires or supply shapes of this block, on any layer.
-
-Supplies
-========
-
-VDD and VSS leave the block as M7 vertical straps at a 10.8 um pitch. Nothing
-is drawn on M8, M9 or their vias. The top level must feed each rail at the 34
-M7 feed points that the floorplan's power grid section lists, since the block's
-IR-drop figure assumes exactly those sources.
-
-Hand-off views
-==============
-
 ``make views`` writes the views from the final layout (the ``eco`` variant of
-the flow) into ``build/views``.
+the flow) into ``build/views`` and checks them with ``scripts/check_views.py``.
 
 .. list-table::
    :header-rows: 1
@@ -71,20 +21,292 @@ the flow) into ``build/views``.
    * - file
      - contents
    * - ``micromesh_bounds.gds``
-     - the layout, SRAMs as empty cells
+     - the layout on M1 to M7 with the platform's seven-layer layer map; the
+       ten SRAMs are empty cells, to be merged from the memory views at the
+       top level
    * - ``micromesh_bounds.lef``
-     - abstract with every used layer closed over the block
+     - abstract: SIZE is the bounding box, the L is given as OVERLAP
+       rectangles, obstructions cover the L only, layer by layer
    * - ``micromesh_bounds.v``
-     - netlist without fill, tap and decap cells
+     - netlist for timing and simulation, without supplies and physical cells
+   * - ``micromesh_bounds_lvs.v``
+     - netlist for LVS, with ``VDD`` and ``VSS`` ports and connections and
+       every tap, fill and decap cell
    * - ``micromesh_bounds.spef``
-     - parasitics of the one ASAP7 extraction rule set
+     - parasitics from the one ASAP7 extraction rule set
    * - ``micromesh_bounds_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing models, each written in a session with only its own corner
+     - timing models in func, each written in a session with only its corner
+   * - ``micromesh_bounds_shift_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing models in scan shift, one session each
    * - ``micromesh_bounds_func.sdc``, ``_shift.sdc``
-     - the constraints by mode
+     - self-contained constraints by mode, every name and number resolved
+   * - ``micromesh_bounds_out_pins.csv``
+     - the output pin order: name, layer and centre of every ``out_*`` pin,
+       south to north, read from the final layout
 
-The timing models are written from a copy of ``func.sdc`` without
-``set_driving_cell``, because the model would otherwise count the clock
-driver's delay into every arc. The LEF's size is the full rectangle, and the
-notch is blocked on every layer in it. The top level must open the notch in
-its own copy before it places the box compressor there.
+Outline and notch
+=================
+
+The die is an L inside a 334.368 um by 210.600 um bounding box (70,417.9 um2).
+The notch is the northeast corner from x = 202.338 um and y = 118.260 um, 132.030
+um by 92.340 um, and belongs to the box compressor. The block draws nothing in
+it on any layer. The outline is fixed, and the floorplan document derives it.
+
+The abstract gives the L as two OVERLAP rectangles, (0, 0) to (334.368, 118.26)
+and (0, 118.26) to (202.338, 210.6). The kit's technology LEF has its OVERLAP
+layer commented out, so the top level must enable that layer to read the L. A
+reader without it drops the OVERLAP rectangles with a warning and keeps the
+obstructions, which already leave the notch free.
+
+Layers over the block
+---------------------
+
+The block uses every layer from M1 to M7, and its obstructions close M1 to M7
+and the cuts V1 to V6 over the whole L. The top level routes nothing over the
+L. Signals between instances and to the box compressor run around the L and
+through the notch, and the bus to the box compressor lands on the notch edge.
+No channel is left inside the L.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - edge
+     - layer
+   * - ``in_*``
+     - west, in the gap between the block queue and the record queue
+     - M4 and M6, alternating
+   * - ``out_*``
+     - the notch's vertical inner edge (x = 202.338 um), below the table SRAM
+     - M4
+   * - ``clk``, ``rst_n``, APB, ``test_mode``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+     - south
+     - M5
+   * - ``VDD``, ``VSS``
+     - M7 straps over the L
+     - M7
+
+The output pins run from the south end of the notch edge upward in this
+order: ``out_valid``, ``out_ready``, ``out_last``, then ``out_data[0]`` to
+``out_data[255]``. ``micromesh_bounds_out_pins.csv`` gives each pin's centre
+from the final layout, and the box compressor's pins must follow the same
+order to keep the bus straight.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - func
+     - shift
+   * - ``clk``
+     - 909 ps (1.1 GHz)
+     - 10 ns
+   * - ``apb_clk``
+     - 5 ns (200 MHz), asynchronous to ``clk``
+     - 10 ns
+
+``rst_n`` and ``apb_rst_n`` are asynchronous, active low and synchronised
+inside the block. Their minimum lengths are 40 ns for ``rst_n`` with both
+clocks running and 20 ns for ``apb_rst_n`` with ``apb_clk`` running, as the
+specification's section on clocks and resets derives them. The modes, the
+APB register map and the stream protocol are given in the interface document.
+``test_mode`` and ``scan_en`` must be held at 0 in functional operation.
+
+Port budgets
+============
+
+Port budgets count from the mean clock arrival at the port registers, which
+is the ``-reference_pin`` register in the hand-off SDC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - budget outside the block (func)
+   * - ``in_valid``, ``in_data``, ``in_kind``, ``in_last``
+     - 455 ps input delay
+   * - ``in_ready``
+     - 455 ps output delay
+   * - ``out_valid``, ``out_data``, ``out_last``
+     - 320 ps output delay
+   * - ``out_ready``
+     - 320 ps input delay
+   * - APB
+     - 2.5 ns each way, against ``apb_clk``
+   * - ``scan_in``, ``scan_out`` in func
+     - 455 ps, against their chain's clock
+
+Every port is driven as if by ``BUFx4_ASAP7_75t_L`` and every output is
+loaded with 4 fF. In shift every timed port has 2 ns each way at 100 MHz.
+Every stream port is registered at the pin except ``out_ready``, which reaches
+the load enable of the output register through logic.
+
+Timing models
+=============
+
+The models come from OpenSTA's ``write_timing_model`` on the extracted final
+layout, one corner per session.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - contents
+   * - inputs
+     - a scalar setup and hold against the rising edge of the input's clock
+       port, counted from the clock port, so the clock tree inside is included
+   * - outputs
+     - clock-to-output delay from the clock port, as a table over the load
+   * - clock ports
+     - minimum and maximum insertion delay to the registers
+   * - pins
+     - capacitance of the block's own net at each port (up to about 30 fF on
+       ``out_data``, the wire from the output register)
+
+The models leave out the port budgets, the port loads, clock uncertainty
+(27 ps setup, 8 ps hold) and the on-chip variation derates (5% on cells and
+nets, 10% on the SRAMs), which the top level applies itself. They are written
+from the SDC without ``set_driving_cell``, because the model would otherwise
+count the clock driver's delay into every arc. ``rst_n`` and ``apb_rst_n``
+keep only their recovery arcs, since their hold checks are false paths and
+their ``set_max_delay`` bounds are not part of a model. Unread inputs
+(``apb_penable``, ``apb_paddr[1:0]``, ``apb_pwdata[7:2]`` and ``[31:9]``), the
+constant outputs ``out_data[255:236]``, and ``test_mode`` and ``scan_en`` in
+func have no arcs. Only ``out_ready`` reaches SRAM pins (the chip enables of
+the output-side SRAMs), so its arcs may rest on the SRAMs' typical-only
+timing at every corner and are estimates. No SRAM output reaches a port.
+
+The ranges below are read from the func models of run 09, in ps, over every
+pin of a group and both edges. Setup and hold are against the clock port, and
+clock-to-output is taken at the smallest load of each table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - SS
+     - TT
+     - FF
+   * - ``in_*`` setup / hold to ``clk``
+     - -190 to -106 / 148 to 221
+     - -150 to -104 / 132 to 176
+     - -127 to -100 / 119 to 151
+   * - ``out_ready`` setup / hold to ``clk``
+     - 100 to 137 / 221 to 226
+     - 59 to 77 / 170 to 176
+     - 47 / 143 to 149
+   * - APB inputs setup / hold to ``apb_clk``
+     - 27 to 199 / -73 to 1
+     - 14 to 134 / -46 to 4
+     - 8 to 99 / -29 to 9
+   * - ``scan_in[1:15]`` setup / hold to ``clk``
+     - -221 to -182 / 216 to 265
+     - -169 to -145 / 168 to 200
+     - -141 to -122 / 142 to 167
+   * - ``clk`` to ``out_valid``, ``out_data``, ``out_last``
+     - 445 to 615
+     - 329 to 461
+     - 263 to 378
+   * - ``clk`` to ``in_ready``
+     - 591 to 601
+     - 434 to 446
+     - 345 to 357
+   * - ``apb_clk`` to APB outputs
+     - 168 to 232
+     - 122 to 165
+     - 94 to 127
+
+The negative setup and large hold on the stream inputs come from the clock
+tree inside the block: data is captured about 345 ps (SS) after the clock
+port's edge. The top level must therefore balance its own tree to the block's
+insertion delay, as the port budgets assume.
+
+Scan
+====
+
+The block has full scan with 16 chains. Chain 0 holds the ``apb_clk`` domain
+and chains 1 to 15 the ``clk`` domain, with ``scan_in[i]`` and ``scan_out[i]``
+on the south edge. Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` at
+1. Every ``scan_out`` leaves through its own buffer at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - registers
+     - shift cycles at 100 MHz
+   * - 0
+     - ``apb_clk``
+     - 52
+     - 52
+   * - 1 to 7, 9 to 14
+     - ``clk``
+     - 986
+     - 986
+   * - 8, 15
+     - ``clk``
+     - 987
+     - 987
+
+A full load therefore takes 987 shift cycles (9.87 us at 100 MHz). The chains
+are stitched by location after detailed placement, and no chain ends on the
+first stage of a synchroniser. The chain lengths are those of runs 08 and 09.
+The scan flip-flops (SDFHx1) have only an inverting output, so the data
+inverts at every stage, and the order and polarity of each chain are read
+from the netlist.
+
+In OpenSTA a clock gate whose SE pin is held at 1 passes no rising edge, so
+the registers behind the three clock gates would go untimed in shift. The
+hand-off shift SDC and the shift models therefore hold ``scan_en`` at 1 on
+the scan flip-flops' SE pins and leave the clock gates' SE pins free, which
+times every chain. The project's own shift constraints hold the port, and the
+sign-off command times the gated registers itself.
+
+Power
+=====
+
+VDD and VSS leave the block as M7 vertical straps at a 10.8 um pitch, with no
+shape on M8, M9 or their vias. The chip's supply lands on the M7 straps at the
+feed points that the floorplan document lists (34 a rail on a 43.2 um square
+array, none over the notch). Those points are the only sources of the block's
+IR-drop figure, so the supply connections must land on each of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run 09, SS, workload)
+     - one instance
+     - twelve instances
+   * - total power
+     - 65.7 mW
+     - 789 mW
+   * - of which SRAMs (as the specification estimates them)
+     - 17.6 mW
+     - 212 mW
+   * - of which leakage
+     - 1.5 mW
+     - 18 mW
+   * - static drop from ideal feed points, VDD / VSS
+     - 2.46% / 2.38% (15.5 mV / 15.0 mV)
+     -
+
+The limit of 3% of 0.63 V is shared between the levels, since their drops
+add. The block uses 2.46% of it with ideal sources at its feed points, so the
+chip's grid and bumps may drop at most 0.54% (3.4 mV) at each feed point.
+The worst area lies in the middle of the L (x = 150 to 165 um, y = 80 to
+92 um), under the densest arithmetic logic.
+
+Estimates
+=========
+
+The SRAM views are typical only. Timing on paths that touch an SRAM, the SRAM
+powers (2 mW for each 64x256 and 256x128, 1.2 mW for each 256x64, as the
+specification states them) and the IR drop that they cause are estimates.

@@ -77,3 +77,11 @@ Runs
      - 0
      - 0 router markers, 0 beyond stock rules
      - 18,091 final
+   * - 09 release 1.0
+     - sign-off (PASS)
+     - +12.9 (SS, func)
+     - 0
+     - +0.5 (FF)
+     - 0
+     - 0 router markers, 0 beyond stock rules
+     - 18,092 final

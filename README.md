@@ -8,75 +8,84 @@ and sends a conservative FP32 box for each node on a 256-bit stream to the box
 compressor in its notch. It is one flat block with ten SRAMs on the ASAP7 PDK,
 with the routing stack cut to M1 to M7, at 1.1 GHz.
 
-![routed layout, run 06: routing layers M2 to M7](runs/img/route_run06.png)
+![routed layout, run 09: routing layers M2 to M7](runs/img/route_run09_small.png)
 
-The design is not signed off. The last full sign-off run (run 06) gave SIGNOFF
-OPEN: 27 checks pass, and `routing` holds one router marker at an SRAM pin,
-which is listed in `signoff/pending`.
+Release 1.0 is signed off. Run 09 rebuilt every stage from a clean checkout
+(layout from commit `3d9f59b`; the views step was fixed at `be1eed0` and
+`make signoff` rerun, every flow stage skipped on its content key) and gave:
+
+    SIGNOFF PASS micromesh_bounds: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The release check (`signoff run --release` on the same build) is recorded in run 09.
 
 ## Targets
 
-Figures name the run that made them (records in `runs/`).
+Figures are from run 09 unless another source is named (records in `runs/`).
 
 | target | required | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF OPEN: `routing` open (one M4 spacing marker), 27 checks pass | run 06 |
-| setup WNS, func, SS / TT / FF | >= 0 | +18.7 / +188.9 / +239.7 ps | run 06 |
-| hold WNS, func, SS / TT / FF | >= 0 | +9.6 / +10.3 / +5.5 ps | run 06 |
-| setup WNS, shift, SS / TT / FF | >= 0 | +7,458 / +7,608 / +7,680 ps; hold as func | run 06 |
-| port registers from the mean clock arrival | <= 45.5 ps | 41.9 ps (SS) | run 06 |
-| clock latency and skew at SS | reported | 347 ps mean, 61.5 ps skew | run 06 |
-| static IR drop per rail | <= 3 % | VDD 2.95 %, VSS 2.91 % | run 06 |
-| router markers, DRC beyond stock rules | 0 | 1, 0 | run 06 |
-| routing overflow | 0 | 0 at global routing | run 06 |
-| slew, capacitance, port buffers | within limits | pass (worst FF slew 290 ps of 320) | run 06 |
-| cells | about 50,000 (ceiling 100,000; synthesis may hold 150,000) | 137,268 after synthesis, 140,555 final | run 06 |
-| utilisation of the L | 52 % planned | 52.9 % placed, 54.8 % final (taps included) | run 06, `scripts/l_utilisation.py` |
-| shapes on M8, M9 and their vias | 0 | 0 | run 06, `scripts/gds_layers.py` |
-| SLVT share | <= 32 % | 0.01 % (16 cells from the ECO) | run 06, `scripts/slvt_share.py` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 09 |
+| setup WNS, func, SS / TT / FF | >= 0 | +12.9 / +190.5 / +269.0 ps | run 09 |
+| hold WNS, func, SS / TT / FF | >= 0 | +20.8 / +14.9 / +0.5 ps (FF at an SRAM input, estimate) | run 09 |
+| setup WNS, shift, SS / TT / FF | >= 0 | +7,443 / +7,601 / +7,685 ps; hold as func | run 09 |
+| port registers from the mean clock arrival | <= 45.5 ps | 32.8 ps (SS) | run 09 |
+| register clock-pin slew at TT | <= 60 ps | 17.8 ps | run 09 |
+| clock latency and skew at SS | reported | 345 ps mean, 61.4 ps skew | run 09 |
+| static IR drop per rail, ideal feed points | <= 3 % | VDD 2.46 %, VSS 2.38 % (SRAM powers estimated) | run 09 |
+| router markers, DRC beyond stock rules | 0 | 0, 0 | run 09 |
+| routing overflow | 0 | 0 at global routing | run 09 |
+| slew, capacitance, port buffers | within limits | pass (worst slew 276 ps of 320) | run 09 |
+| die area | <= 70,500 um2 | 70,418 um2 (334.368 x 210.600 um, fixed outline) | run 09 |
+| cells | about 50,000 (ceiling 100,000; synthesis may hold 150,000) | 137,268 after synthesis, 140,995 final | run 09 |
+| utilisation of the L | 52 % planned, 50 to 54 % at the floorplan | 51.8 % of cells and macros from the netlist; 54.9 % final with taps | run 09, `scripts/l_utilisation.py` |
+| shapes on M8, M9 and their vias | 0 | 0 | run 09, `scripts/gds_layers.py` |
+| SLVT share | <= 32 % | 0 % (the ECO swapped 2 cells to RVT and none to SLVT) | run 09, `scripts/slvt_share.py` |
 | triangle_cycles x lanes | <= 1,536 | 510 x 3 = 1,530 | testbench `workload`, `scripts/throughput.py` |
 | root box after the last input beat | <= 44 cycles | 36 | `scripts/root_latency.py` |
-| scan chains shift | all 16 | all 16 (52 registers on `apb_clk`, 986 or 987 on `clk`) | run 06, `scripts/scan_shift.py` |
-| control outputs known after reset (four-state) | all | all | `scripts/xcheck.py` |
-| mutants caught | 85 % of 30, 70 % of 20 control | 27 of 30, 20 of 20 | run 06 |
-| line and branch coverage | 90 % | passes | run 06 |
-| power at SS on the workload | reported | 65.6 mW, SRAMs 17.6 mW as estimated | run 06 |
-
-Die 334.368 x 210.600 um (70,418 um2), core 330.048 x 206.280 um (68,082 um2),
-run 06.
+| latency through an idle block | 39 + 6 N cycles, exactly | met for 16 triangles of levels 0 to 5 | testbench `latency` |
+| scan chains shift | all 16 | all 16 (52 registers on `apb_clk`, 986 or 987 on `clk`) | run 09, `scripts/scan_shift.py` |
+| control outputs known after reset (four-state) | all | all | run 09, `scripts/xcheck.py` |
+| mutants caught | 85 % of 30, 70 % of 20 control | 28 of 30, 20 of 20; the other two proven equivalent under stated assumptions | run 09, `make mutant-proofs` |
+| line and branch coverage | 90 % | 99.6 %, 97.8 % | run 09 |
+| power at SS on the workload | reported | 65.7 mW, SRAMs 17.6 mW as estimated | run 09 |
+| continuous integration | about 20 min | 1,084 s on a clean clone at four cores | dry run of `3d9f59b` |
 
 ## Status
 
-RTL is frozen at commit `d59a08d`. Later RTL changes need a reason from a
-report, a review or a failing test.
+RTL is frozen at commit `d59a08d`. The outline is fixed at the run 06 values
+and the floorplan step fails on a netlist that leaves the 50 to 54 % band.
 
-Run 05 took the frozen RTL through every stage and through `signoff run` in
-func and shift at SS, TT and FF, and missed on drop, setup, FF slew, scan
-output buffers and one router marker. Run 06 rebuilt it with the fixes (M7
-pitch halved, scan outputs buffered, repair 20 % inside the slew limit) and the
-ECO stage (16 cells swapped to SLVT). All of run 05's misses are closed but the
-router marker, which sits at the same SRAM pin in both runs. The hand-off views
-(`make views`) are written from the run 06 layout; the design is not signed
-off, so they are views of an unsigned layout.
+Closed in runs 08 and 09: the router marker at the record-queue SRAM (the
+stacked SRAMs abutted, putting a pin 48 nm from the other macro's wide M4
+obstruction), drop (feed points on a 43.2 um square array), hold at FF (an
+RVT hold step in the ECO), and clock slew at one far register (a buffer at
+every register clock pin more than 40 um from its driver). The hand-off views
+(`make views`) give an L-shaped abstract with the notch open, self-contained
+SDC per mode, func and shift models at SS, TT and FF, netlists for timing and
+for LVS, SPEF, GDS and the output pin order; `doc/integration.rst` describes
+them.
 
-Open items beyond the sign-off checks:
+Open items:
 
-- The block is 137,268 cells against the planned 50,000. The corner generator
-  and the three lanes are about three quarters of it.
-- The LEF abstract blocks the notch on every layer and has the full rectangle
-  as its size, so the box compressor cannot yet be placed in the notch against
-  it at the top level.
-- Continuous integration takes about 21 minutes on six cores (1,283 s and
-  1,305 s, run 07), over the 20-minute aim. Synthesis (one thread) and global
-  placement bound it.
-- The margins that hold are thin: hold at FF +5.5 ps, port registers 41.9 of
-  45.5 ps, drop 2.95 % of 3 %.
+- `cell_count` (own row in `signoff/pending`): 137,268 cells against the
+  planned 50,000. The corner generator and the three lanes are about three
+  quarters of it. The locked ceiling is met.
+- Margins that hold but are thin: hold at FF +0.5 ps at an SRAM data input
+  (typical-only SRAM view, and the ECO's hold step covers register inputs
+  only), setup at SS +12.9 ps, drop 2.46 % of 3 %.
+- The mutants check still lists two survivors, which `make mutant-proofs`
+  proves equivalent under assumptions that are stated and not proven at the
+  top level.
+- The views step still decides by file dates, not by content.
+- The kit's technology LEF has its OVERLAP layer commented out, so the top
+  level must enable it to read the L of the abstract.
 
 ## Building and testing
 
-The tools are the machine's own: `signoff` (the sign-off command, which is the
-project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
-`read_slang`, OpenROAD, Verilator, Icarus Verilog, KLayout and Python 3.
+The project needs these tools, as installed on the machine: `signoff` (the
+sign-off command, which is the project's sign-off), OpenROAD-flow-scripts in
+`$FLOW_HOME`, Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator,
+Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`) and Python 3.
 
 | command | does |
 |---|---|
@@ -88,10 +97,11 @@ project's sign-off), OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
 | `make mutant-proofs-selftest` | the same proofs fed a mutant that is not equivalent and a proof cut short, which must both fail |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages, into `build/flow`, each run again only when the content of its inputs changes |
 | `make eco` | repair on the routed database, into the `eco` variant |
-| `make views` | GDS, LEF, netlist, SPEF, SDC and Liberty at SS, TT and FF in `build/views` |
+| `make views` | GDS, LEF, netlists, SPEF, SDC and Liberty at SS, TT and FF in func and shift, and the output pin order, in `build/views`, then their checks (`make views-selftest` plants faults) |
 | `make own-checks` | four-state reset check, throughput, root latency, scan shift, SLVT share, M8 and M9 shapes, utilisation of the L |
 | `make own-checks-selftest` | the same scripts fed with faults that each must catch |
 | `make floorplan-check` | the globally placed design held to the floorplan, supply and scan targets |
+| `make floorplan-selftest` | the floorplan step's checks fed an abutted SRAM stack, an off-grid SRAM and a larger netlist |
 
 `build/` is not committed. Every result rebuilds from the committed files.
 
