@@ -179,6 +179,20 @@ tree 6:09, global routing with repair 26:14, detailed routing 41:42, finishing
 (6,262 s). The second pass skipped every stage, wrote the views in about
 9 min with four sessions at a time, and ran sign-off in 27:08.
 
+Release check
+=============
+
+``signoff run signoff/micromesh_bounds.toml --release`` ran on the same build
+and compared the figures with the ``runs/signoff.csv`` just written::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS micromesh_bounds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The release mode was first tried on the run 08 layout. It asked for nothing
+beyond the normal checks there and failed on the same two items (slack and
+clocks). A clean-clone run of ``.ci/run`` on commit ``fd32555`` passed in
+1,190 s with ``FLOW_CORES=4`` on four cores.
+
 Still thin
 ==========
 

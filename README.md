@@ -16,7 +16,13 @@ Release 1.0 is signed off. Run 09 rebuilt every stage from a clean checkout
 
     SIGNOFF PASS micromesh_bounds: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The release check (`signoff run --release` on the same build) is recorded in run 09.
+`signoff run signoff/micromesh_bounds.toml --release` on the same build, which
+also compares the main figures with `runs/signoff.csv`, gave:
+
+    SIGNOFF PASS micromesh_bounds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Release 1.0 is the commit that records this result. No file that builds the
+layout or the views changed after `be1eed0`.
 
 ## Targets
 
@@ -48,7 +54,7 @@ Figures are from run 09 unless another source is named (records in `runs/`).
 | mutants caught | 85 % of 30, 70 % of 20 control | 28 of 30, 20 of 20; the other two proven equivalent under stated assumptions | run 09, `make mutant-proofs` |
 | line and branch coverage | 90 % | 99.6 %, 97.8 % | run 09 |
 | power at SS on the workload | reported | 65.7 mW, SRAMs 17.6 mW as estimated | run 09 |
-| continuous integration | about 20 min | 1,084 s on a clean clone at four cores | dry run of `3d9f59b` |
+| continuous integration | about 20 min | 1,190 s on a clean clone at four cores | dry run of `fd32555` |
 
 ## Status
 
