@@ -3,10 +3,10 @@ CONFIG := signoff/micromesh_bounds.toml
 PYTHON ?= python3
 CHECK_STAGE ?= global-place
 
-.PHONY: test check-model cases bench mutant-proofs mutant-proofs-selftest early
+.PHONY: test check-model cases bench equiv equiv-selftest equiv-copies mutant-proofs mutant-proofs-selftest early
 
 # continuous integration
-test: check-model bench mutant-proofs global-place floorplan-check floorplan-check-selftest floorplan-selftest early
+test: check-model bench equiv equiv-selftest mutant-proofs global-place floorplan-check floorplan-check-selftest floorplan-selftest early
 
 check-model:
 	$(PYTHON) model/test_model.py
@@ -16,6 +16,34 @@ cases:
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
+
+# units changed after release 1.0, against their 1.0 copies in tests/equiv/release
+EQUIV_RELEASE := c47e151
+EQUIV_UNITS := input_unit float_pack midpoint_adder direction_sum corner_generator rounding_adder lane_multiply_add \
+	expansion_lane addend_align offset_multiply_add
+
+equiv:
+	$(PYTHON) tests/equiv/lanes.py all
+	$(PYTHON) tests/equiv/corners.py midpoint_adder
+	$(PYTHON) tests/equiv/corners.py direction_sum
+	$(PYTHON) tests/equiv/corners.py corner_generator
+	$(PYTHON) tests/equiv/input.py input_unit --simulate 100000
+
+# a bounded proof of the input unit over 16 cycles from reset, which takes about 26 minutes
+equiv-input-proof:
+	$(PYTHON) tests/equiv/input.py input_unit
+
+equiv-selftest:
+	$(PYTHON) tests/equiv/lanes.py all --selftest
+	for unit in midpoint_adder direction_sum corner_generator; do \
+		if $(PYTHON) tests/equiv/corners.py $$unit --mutate; then echo "equiv-selftest: $$unit mutant missed"; exit 1; fi; \
+	done
+	if $(PYTHON) tests/equiv/input.py input_unit --simulate 100000 --mutate; then \
+		echo "equiv-selftest: input_unit mutant missed"; exit 1; fi
+	@echo "equiv-selftest: PASS"
+
+equiv-copies:
+	for unit in $(EQUIV_UNITS); do git show $(EQUIV_RELEASE):rtl/$$unit.sv > tests/equiv/release/$$unit.sv; done
 
 # mutants that the bench cannot catch, proven equivalent to the original unit in its setting
 mutant-proofs:

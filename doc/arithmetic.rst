@@ -64,6 +64,12 @@ the node's path from the root, with the child rule of the specification. The
 operands of each midpoint are the parent's corners, so a corner that two nodes
 share has the same interval in both.
 
+The corner generator keeps each root midpoint as its lower bound and bits 0
+and 23 of its upper bound. Both bounds come from one rounded sum, so they are
+equal, one step apart in their bit patterns (bit 0 differs), or, below the
+normal range, zero and the smallest normal of the sign of the sum (only bit 23
+differs). The upper bound is rebuilt from these when a job reads the midpoint.
+
 Lane operation
 ==============
 

@@ -86,6 +86,21 @@ module corner_generator #(
     endcase
   endfunction
 
+  // The upper bound of a root midpoint is rebuilt from its lower bound and
+  // its own bits 0 and 23. An inexact result steps one unit in the last place,
+  // which always flips bit 0. A result below the normal range rounds to zero
+  // on one side and to the smallest normal on the other, which flips bit 23
+  // only.
+  function automatic logic [31:0] upper_bound(input logic [31:0] lower, input logic [1:0] kept);
+    if (lower[0] != kept[0]) begin
+      upper_bound = {lower[31], lower[30:0] + {{30{lower[31]}}, 1'b1}};
+    end else if (lower[23] != kept[1]) begin
+      upper_bound = lower[31] ? 32'h0000_0000 : 32'h0080_0000;
+    end else begin
+      upper_bound = lower;
+    end
+  endfunction
+
   function automatic logic [11:0] corner_weights(input logic [1:0] depth, input logic [5:0] index, input logic [1:0] corner);
     logic [3:0] weight [3][3];
     logic [3:0] next [3][3];
@@ -138,7 +153,7 @@ module corner_generator #(
 
   // root midpoints per slot and the corners of the last block node
   logic [31:0] middle_low [2][3][3];
-  logic [31:0] middle_high [2][3][3];
+  logic [1:0]  middle_kept [2][3][3];
   logic [1:0]  middle_valid;
   logic [1:0]  middle_pending;
   logic [31:0] block_low [3][3];
@@ -389,7 +404,7 @@ module corner_generator #(
   always_ff @(posedge clk) begin
     if (engine_tag[2].valid) begin
       middle_low[engine_tag[2].slot][engine_tag[2].point][engine_tag[2].axis] <= engine_down;
-      middle_high[engine_tag[2].slot][engine_tag[2].point][engine_tag[2].axis] <= engine_up;
+      middle_kept[engine_tag[2].slot][engine_tag[2].point][engine_tag[2].axis] <= {engine_up[23], engine_up[0]};
     end
   end
 
@@ -405,13 +420,15 @@ module corner_generator #(
   logic [31:0] second_low [3];
   logic [31:0] second_high [3];
 
+  // the upper bounds are rebuilt ahead of the point select, off the issue path
   always_comb begin
     for (int axis = 0; axis < 3; axis++) begin
       for (int corner = 0; corner < 3; corner++) begin
         point_low[corner][axis] = position_field(record[current_slot], corner, axis);
         point_high[corner][axis] = position_field(record[current_slot], corner, axis);
         point_low[3 + corner][axis] = middle_low[current_slot][corner][axis];
-        point_high[3 + corner][axis] = middle_high[current_slot][corner][axis];
+        point_high[3 + corner][axis] = upper_bound(middle_low[current_slot][corner][axis],
+                                                   middle_kept[current_slot][corner][axis]);
         point_low[6 + corner][axis] = block_low[corner][axis];
         point_high[6 + corner][axis] = block_high[corner][axis];
       end
@@ -467,7 +484,9 @@ module corner_generator #(
   assign {weight[2], weight[1], weight[0]} = job_weights[0];
 
   for (genvar axis = 0; axis < 3; axis++) begin : gen_axis
-    midpoint_adder low_adder (
+    midpoint_adder #(
+      .ROUND_UP    (1'b0)
+    ) low_adder (
       .clk         (clk),
       .first       (first_low[axis]),
       .second      (second_low[axis]),
@@ -475,7 +494,9 @@ module corner_generator #(
       .result_up   (unused_up[axis])
     );
 
-    midpoint_adder high_adder (
+    midpoint_adder #(
+      .ROUND_DOWN  (1'b0)
+    ) high_adder (
       .clk         (clk),
       .first       (first_high[axis]),
       .second      (second_high[axis]),

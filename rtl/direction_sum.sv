@@ -101,25 +101,31 @@ module direction_sum (
     term_flip <= flip;
   end
 
-  // magnitude, with the negated sum formed beside the sum
-  localparam logic [45:0] TWO = 46'd2;
-
+  // magnitude, negated after the sum as the complement plus one
   logic [45:0] forward;
-  logic [45:0] reverse;
-  logic [45:0] reverse_sum;
-  logic [45:0] reverse_carry;
+  logic [43:0] inverted;
+  logic [44:0] carry;
+  logic [43:0] magnitude;
 
   assign forward = fast_add(term_sum, term_carry);
-  assign reverse_sum = ~term_sum ^ ~term_carry ^ TWO;
-  assign reverse_carry = {(~term_sum[44:0] & ~term_carry[44:0]) | (~term_sum[44:0] & TWO[44:0])
-                          | (~term_carry[44:0] & TWO[44:0]), 1'b0};
-  assign reverse = fast_add(reverse_sum, reverse_carry);
+  assign inverted = forward[43:0] ^ {44{forward[45]}};
+
+  always_comb begin
+    carry = {inverted, forward[45]};
+    for (int span = 1; span < 45; span = span * 2) begin
+      for (int index = 44; index >= span; index--) begin
+        carry[index] = carry[index] & carry[index - span];
+      end
+    end
+  end
+
+  assign magnitude = inverted ^ carry[43:0];
 
   logic [43:0] sum_magnitude;
   logic        sum_negative;
 
   always_ff @(posedge clk) begin
-    sum_magnitude <= forward[45] ? reverse[43:0] : forward[43:0];
+    sum_magnitude <= magnitude;
     sum_negative <= forward[45] ^ term_flip;
   end
 
@@ -146,24 +152,19 @@ module direction_sum (
   assign normalized = count_magnitude << count_zeros[3:0];
   assign exponent = 12'sd143 - $signed({6'd0, count_zeros});
 
-  float_pack pack_down (
-    .round_up    (1'b0),
-    .sign        (count_negative),
-    .zero        (count_zero),
-    .exponent    (exponent),
-    .significand (normalized[43:20]),
-    .inexact     (|normalized[19:0]),
-    .result      (result_down)
-  );
+  // The exponent stays between 80 and 143, so neither range limit of a
+  // general pack can be reached, and the one increment serves both directions.
+  logic [30:0] truncated;
+  logic [30:0] increment;
+  logic        inexact;
 
-  float_pack pack_up (
-    .round_up    (1'b1),
-    .sign        (count_negative),
-    .zero        (count_zero),
-    .exponent    (exponent),
-    .significand (normalized[43:20]),
-    .inexact     (|normalized[19:0]),
-    .result      (result_up)
-  );
+  assign truncated = {exponent[7:0], normalized[42:20]};
+  assign increment = truncated + 31'd1;
+  assign inexact = |normalized[19:0];
+
+  assign result_down = count_zero ? 32'h0000_0000
+                     : {count_negative, count_negative & inexact ? increment : truncated};
+  assign result_up = count_zero ? 32'h0000_0000
+                   : {count_negative, ~count_negative & inexact ? increment : truncated};
 
 endmodule

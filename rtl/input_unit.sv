@@ -64,7 +64,6 @@ module input_unit (
   assign in_ready = ready;
 
   // skid buffer
-  logic [255:0] skid_data [2];
   logic         skid_kind [2];
   logic         skid_last [2];
   logic [1:0]   skid_depth [2];
@@ -82,7 +81,6 @@ module input_unit (
 
   assign beat_in = pin_valid && pin_taken;
   assign head_valid = skid_count != 2'd0 || beat_in;
-  assign head_data = skid_count != 2'd0 ? skid_data[0] : pin_data;
   assign head_kind = skid_count != 2'd0 ? skid_kind[0] : pin_kind;
   assign head_last = skid_count != 2'd0 ? skid_last[0] : pin_last;
   assign head_depth = skid_count != 2'd0 ? skid_depth[0] : pin_depth;
@@ -93,23 +91,65 @@ module input_unit (
 
   always_ff @(posedge clk) begin
     if (pop) begin
-      skid_data[0] <= skid_data[1];
       skid_kind[0] <= skid_kind[1];
       skid_last[0] <= skid_last[1];
       skid_depth[0] <= skid_depth[1];
     end
     if (push) begin
       if (skid_count - {1'b0, pop} == 2'd0) begin
-        skid_data[0] <= pin_data;
         skid_kind[0] <= pin_kind;
         skid_last[0] <= pin_last;
         skid_depth[0] <= pin_depth;
       end else begin
-        skid_data[1] <= pin_data;
         skid_kind[1] <= pin_kind;
         skid_last[1] <= pin_last;
         skid_depth[1] <= pin_depth;
       end
+    end
+  end
+
+  // data slices
+  // Each 32-bit slice keeps its own copy of the count for its head select and next values,
+  // because one count register driving the whole buffer set the worst setup path. The keep
+  // goes on the process, since Yosys merges equal registers that carry it only on the variable.
+  localparam int SLICE = 32;
+
+  for (genvar slice = 0; slice < 256 / SLICE; slice++) begin : data_slice
+    logic [1:0]       count;
+    logic [SLICE-1:0] beat;
+    logic [SLICE-1:0] first;
+    logic [SLICE-1:0] second;
+    logic [SLICE-1:0] first_kept;
+    logic [SLICE-1:0] first_taken;
+    logic [SLICE-1:0] second_kept;
+    logic [SLICE-1:0] second_taken;
+
+    (* keep *) always_ff @(posedge clk) begin
+      if (reset)
+        count <= '0;
+      else
+        count <= skid_count_next;
+    end
+
+    assign beat = pin_data[slice * SLICE +: SLICE];
+    assign head_data[slice * SLICE +: SLICE] = count != 2'd0 ? first : beat;
+
+    // Both next values are formed from the count alone, so that accept, the late signal,
+    // only picks one of them at each bit.
+    always_comb begin
+      first_kept = beat_in && count == 2'd0 ? beat : first;
+      second_kept = beat_in && count != 2'd0 ? beat : second;
+      case (count)
+        2'd0: first_taken = first;
+        2'd1: first_taken = beat_in ? beat : second;
+        default: first_taken = second;
+      endcase
+      second_taken = beat_in && count[1] ? beat : second;
+    end
+
+    always_ff @(posedge clk) begin
+      first <= accept ? first_taken : first_kept;
+      second <= accept ? second_taken : second_kept;
     end
   end
 

@@ -185,7 +185,9 @@ module lane_multiply_add #(
 
   rounding_adder #(
     .WIDTH         (75),
-    .PRODUCT_WIDTH (ROW_BITS)
+    .PRODUCT_WIDTH (ROW_BITS),
+    .PACK_DOWN     (~ROUND_UP),
+    .PACK_UP       (ROUND_UP)
   ) sum (
     .clk           (clk),
     .product_sum   (multiply_sum),

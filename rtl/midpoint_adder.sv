@@ -1,4 +1,7 @@
-module midpoint_adder (
+module midpoint_adder #(
+  parameter bit ROUND_DOWN = 1'b1,
+  parameter bit ROUND_UP = 1'b1
+) (
   input  logic        clk,
   input  logic [31:0] first,
   input  logic [31:0] second,
@@ -48,11 +51,12 @@ module midpoint_adder (
   assign shift = distance > 8'd27 ? 5'd27 : distance[4:0];
   assign shifted_significand = first_smaller_exponent ? first_significand : second_significand;
 
-  always_comb begin
-    for (int bit_index = 0; bit_index < 24; bit_index++) begin
-      lost_mask[bit_index] = distance >= 8'(bit_index + 4);
-    end
-  end
+  // bit i is lost when the distance reaches i + 4, which the clamped shift
+  // still tells apart because 27 covers the whole significand
+  logic [26:0] below_shift;
+
+  assign below_shift = ~(27'h7ff_ffff << shift);
+  assign lost_mask = below_shift[26:3];
 
   assign sticky = |(shifted_significand & lost_mask);
   assign shifted = ({shifted_significand, 3'b000} >> shift) | {26'd0, sticky};
@@ -99,25 +103,33 @@ module midpoint_adder (
   assign normalized = add_sum << add_zeros;
   assign exponent = $signed({4'd0, add_exponent}) - $signed({7'd0, add_zeros});
 
-  float_pack pack_down (
-    .round_up    (1'b0),
-    .sign        (add_sign),
-    .zero        (add_sum == 28'd0),
-    .exponent    (exponent),
-    .significand (normalized[27:4]),
-    .inexact     (|normalized[3:0]),
-    .result      (packed_down)
-  );
+  if (ROUND_DOWN) begin : gen_down
+    float_pack pack_down (
+      .round_up    (1'b0),
+      .sign        (add_sign),
+      .zero        (add_sum == 28'd0),
+      .exponent    (exponent),
+      .significand (normalized[27:4]),
+      .inexact     (|normalized[3:0]),
+      .result      (packed_down)
+    );
+  end else begin : gen_no_down
+    assign packed_down = '0;
+  end
 
-  float_pack pack_up (
-    .round_up    (1'b1),
-    .sign        (add_sign),
-    .zero        (add_sum == 28'd0),
-    .exponent    (exponent),
-    .significand (normalized[27:4]),
-    .inexact     (|normalized[3:0]),
-    .result      (packed_up)
-  );
+  if (ROUND_UP) begin : gen_up
+    float_pack pack_up (
+      .round_up    (1'b1),
+      .sign        (add_sign),
+      .zero        (add_sum == 28'd0),
+      .exponent    (exponent),
+      .significand (normalized[27:4]),
+      .inexact     (|normalized[3:0]),
+      .result      (packed_up)
+    );
+  end else begin : gen_no_up
+    assign packed_up = '0;
+  end
 
   assign result_down = packed_down;
   assign result_up = packed_up;

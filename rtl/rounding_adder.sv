@@ -1,6 +1,8 @@
 module rounding_adder #(
   parameter int WIDTH = 75,
-  parameter int PRODUCT_WIDTH = 48
+  parameter int PRODUCT_WIDTH = 48,
+  parameter bit PACK_DOWN = 1'b1,
+  parameter bit PACK_UP = 1'b1
 ) (
   input  logic                     clk,
   input  logic [PRODUCT_WIDTH-1:0] product_sum,
@@ -88,70 +90,83 @@ module rounding_adder #(
 
   assign magnitude = sum_negative ? WIDTH'(0) - sum_total : sum_total;
 
-  logic [WIDTH-2:0]     reversed;
+  // The result is inexact when a set bit lies 24 or more places below the
+  // leading one. A negation keeps the lowest set bit, so the sum is tested
+  // against the ones-fill of the magnitude from its top, which also shows a zero.
+  logic [WIDTH-2:0]     filled;
   logic [WIDTH-2:0]     count_magnitude;
   logic [ZERO_BITS-1:0] count_zeros;
-  logic [ZERO_BITS-1:0] count_trailing;
   logic                 count_sign;
   logic                 count_inexact;
+  logic                 count_zero;
   logic signed [11:0]   count_exponent;
   logic                 count_special;
 
-  // A negation keeps the trailing zeros, so they are counted on the sum.
   always_comb begin
-    for (int index = 0; index < WIDTH - 1; index++) begin
-      reversed[index] = sum_total[WIDTH - 2 - index];
+    filled[WIDTH-2] = magnitude[WIDTH-2];
+    for (int index = WIDTH - 3; index >= 0; index--) begin
+      filled[index] = filled[index + 1] | magnitude[index];
     end
   end
 
   always_ff @(posedge clk) begin
     count_magnitude <= magnitude;
     count_zeros <= leading_zeros(magnitude);
-    count_trailing <= leading_zeros(reversed);
     count_sign <= sum_special ? sum_product_sign : sum_sign;
-    count_inexact <= sum_inexact;
+    count_inexact <= sum_inexact | (|(sum_total[WIDTH-26:0] & filled[WIDTH-2:24]));
+    count_zero <= ~filled[0];
     count_exponent <= sum_exponent;
     count_special <= sum_special;
   end
 
   // normalise and round
-  // The result is inexact when the lowest set bit lies more than 23 places
-  // below the leading one, which the two zero counts show without the shifter.
   logic [WIDTH-2:0]   normalized;
   logic signed [11:0] exponent;
-  logic               zero;
-  logic               inexact;
-  logic [31:0]        packed_down;
-  logic [31:0]        packed_up;
 
   assign normalized = count_magnitude << count_zeros;
   assign exponent = count_exponent - $signed({{(12 - ZERO_BITS){1'b0}}, count_zeros});
-  assign zero = count_magnitude == '0;
-  assign inexact = count_inexact | ({1'b0, count_zeros} + {1'b0, count_trailing} <= (ZERO_BITS + 1)'(WIDTH - 26));
 
-  float_pack pack_down (
-    .round_up    (1'b0),
-    .sign        (count_sign),
-    .zero        (zero),
-    .exponent    (exponent),
-    .significand (normalized[WIDTH-2:WIDTH-25]),
-    .inexact     (inexact),
-    .result      (packed_down)
-  );
+  // A lane term reads one rounding direction. Its other pack is left out here,
+  // because synthesis keeps float_pack as its own module and does not remove it.
+  // An output without a pack reads as zero.
+  if (PACK_DOWN) begin : gen_down
+    logic [31:0] packed_down;
 
-  float_pack pack_up (
-    .round_up    (1'b1),
-    .sign        (count_sign),
-    .zero        (zero),
-    .exponent    (exponent),
-    .significand (normalized[WIDTH-2:WIDTH-25]),
-    .inexact     (inexact),
-    .result      (packed_up)
-  );
+    float_pack pack_down (
+      .round_up    (1'b0),
+      .sign        (count_sign),
+      .zero        (count_zero),
+      .exponent    (exponent),
+      .significand (normalized[WIDTH-2:WIDTH-25]),
+      .inexact     (count_inexact),
+      .result      (packed_down)
+    );
 
-  always_ff @(posedge clk) begin
-    result_down <= count_special ? {count_sign, 31'h7f80_0000} : packed_down;
-    result_up <= count_special ? {count_sign, 31'h7f80_0000} : packed_up;
+    always_ff @(posedge clk) begin
+      result_down <= count_special ? {count_sign, 31'h7f80_0000} : packed_down;
+    end
+  end else begin : gen_no_down
+    assign result_down = '0;
+  end
+
+  if (PACK_UP) begin : gen_up
+    logic [31:0] packed_up;
+
+    float_pack pack_up (
+      .round_up    (1'b1),
+      .sign        (count_sign),
+      .zero        (count_zero),
+      .exponent    (exponent),
+      .significand (normalized[WIDTH-2:WIDTH-25]),
+      .inexact     (count_inexact),
+      .result      (packed_up)
+    );
+
+    always_ff @(posedge clk) begin
+      result_up <= count_special ? {count_sign, 31'h7f80_0000} : packed_up;
+    end
+  end else begin : gen_no_up
+    assign result_up = '0;
   end
 
 endmodule
