@@ -173,19 +173,23 @@ layout, one corner per session.
 The models leave out the port budgets, the port loads, clock uncertainty
 (27 ps setup, 8 ps hold) and the on-chip variation derates (5% on cells and
 nets, 10% on the SRAMs), which the top level applies itself. They are written
-from the SDC without ``set_driving_cell``, because the model would otherwise
-count the clock driver's delay into every arc. ``rst_n`` and ``apb_rst_n``
-keep only their recovery arcs, since their hold checks are false paths and
-their ``set_max_delay`` bounds are not part of a model. Unread inputs
+from a copy of the mode's SDC whose ``set_driving_cell`` names
+``[all_inputs -no_clocks]``, so ``clk`` and ``apb_clk`` have no driving cell
+and every other input keeps ``BUFx4_ASAP7_75t_L``. A driving cell on a clock
+port would be counted into every arc, and the top level would then read hold
+at the block too optimistically. ``rst_n`` and ``apb_rst_n`` keep only their
+recovery arcs, since their hold checks are false paths and their
+``set_max_delay`` bounds are not part of a model. Unread inputs
 (``apb_penable``, ``apb_paddr[1:0]``, ``apb_pwdata[7:2]`` and ``[31:9]``), the
 constant outputs ``out_data[255:236]``, and ``test_mode`` and ``scan_en`` in
 func have no arcs. Only ``out_ready`` reaches SRAM pins (the chip enables of
-the output-side SRAMs), so its arcs may rest on the SRAMs' typical-only
-timing at every corner and are estimates. No SRAM output reaches a port.
+the output-side SRAMs), so its arcs may rest on the SRAMs' typical-only timing
+at every corner and are estimates. No SRAM output reaches a port.
 
 The ranges below are read from the func models of run 09, in ps, over every
-pin of a group and both edges. Setup and hold are against the clock port, and
-clock-to-output is taken at the smallest load of each table.
+pin of a group and both edges. Those models were written with no driving cell
+on any input. Setup and hold are against the clock port, and clock-to-output
+is taken at the smallest load of each table.
 
 .. list-table::
    :header-rows: 1

@@ -60,17 +60,22 @@ report_worst_slack -min
 
 # hold repair by threshold voltage
 # sign-off reads hold one corner at a time and up to a few ps below this session's figure (run 08: +2.8 ps
-# here, -0.3 ps at FF on scan_in[1]), so the LVT cell nearest each register input under the hold margin
-# becomes its slower RVT twin, where the cell keeps the setup guard; footprint and metal stay as they are
+# here, -0.3 ps at FF on scan_in[1]), so the LVT cell nearest each register or SRAM input under the hold
+# margin becomes its slower RVT twin, where the cell keeps the setup guard; footprint and metal stay as they are
 # paths from find_timing_paths -path_delay min crash get_property when they start at a port with a
-# -reference_pin, so the endpoints are read from the register pins instead
+# -reference_pin, so the endpoints are read from the register and SRAM pins instead
 set endpoints {}
 foreach inst [get_cells -hierarchical *] {
-  if {![regexp {^(DFF|SDF)} [get_property $inst ref_name]]} {
+  set cell [get_property $inst ref_name]
+  if {[regexp {^(DFF|SDF)} $cell]} {
+    set excluded {CLK SE}
+  } elseif {[string match fakeram* $cell]} {
+    set excluded {clk}
+  } else {
     continue
   }
   foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
-    if {[get_property $pin name] ni {CLK SE}} {
+    if {[get_property $pin name] ni $excluded} {
       lappend endpoints $pin
     }
   }
@@ -79,12 +84,16 @@ set slowed 0
 for {set round 0} {$round < 4} {incr round} {
   set chosen {}
   set short 0
+  set short_sram 0
   foreach endpoint $endpoints {
     set slack [get_property $endpoint slack_min]
     if {$slack eq "INF" || $slack >= $::env(ECO_HOLD_MARGIN)} {
       continue
     }
     incr short
+    if {[string match fakeram* [get_property [get_cells -of_objects $endpoint] ref_name]]} {
+      incr short_sram
+    }
     # walk back through cells already slowed to the nearest LVT one
     set pin $endpoint
     for {set depth 0} {$depth < 8} {incr depth} {
@@ -106,20 +115,21 @@ for {set round 0} {$round < 4} {incr round} {
         set library_cell [get_lib_cells -quiet */$twin]
         if {[llength $library_cell]} {
           dict set chosen [get_full_name $inst] [lindex $library_cell 0]
+          puts [format "eco: hold %s %.2f ps, %s %s to RVT" [get_full_name $endpoint] $slack [get_full_name $inst] $cell]
         }
       }
       break
     }
   }
   if {![dict size $chosen]} {
-    puts "eco: hold round $round, $short register inputs under the margin, none left to slow"
+    puts "eco: hold round $round, $short inputs under the margin ($short_sram at SRAMs), none left to slow"
     break
   }
   dict for {name library_cell} $chosen {
     replace_cell [get_cells $name] $library_cell
     incr slowed
   }
-  puts "eco: hold round $round, $short register inputs under the margin, $slowed cells swapped to RVT"
+  puts "eco: hold round $round, $short inputs under the margin ($short_sram at SRAMs), $slowed cells swapped to RVT"
 }
 report_tns
 report_worst_slack -max

@@ -38,12 +38,13 @@ def digest_text(text):
 class Stage:
     def __init__(self, args):
         self.name = args.stage
+        # a step outside the stage order, such as a view, depends on the content of its inputs alone
         self.order = args.order.split()
-        if self.name not in self.order:
+        if self.order and self.name not in self.order:
             sys.exit(f"stage {self.name}: not in the stage order {self.order}")
-        index = self.order.index(self.name)
+        index = self.order.index(self.name) if self.order else 0
         self.earlier = self.order[:index]
-        self.later = self.order[index:]
+        self.later = self.order[index:] or [self.name]
         self.keys = Path(args.keys)
         self.root = os.getcwd()
         self.flow_home = os.path.abspath(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
@@ -113,7 +114,7 @@ class Stage:
         for name in self.later:
             self.key_file(name).unlink(missing_ok=True)
 
-        # ORFS and the views judge by date, so the earlier results are dated in stage order
+        # ORFS judges by date, so the earlier results are dated in stage order
         stamp = time.time_ns()
         for name in self.earlier:
             record = self.stored(name) or {"results": []}
@@ -171,7 +172,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("stage")
     parser.add_argument("--keys", required=True)
-    parser.add_argument("--order", required=True)
+    parser.add_argument("--order", default="")
     parser.add_argument("--inputs", default="")
     parser.add_argument("--results", required=True)
     parser.add_argument("--command", required=True)

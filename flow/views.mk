@@ -39,7 +39,19 @@ views_env = VIEWS_ODB=$(abspath $(VIEWS_ODB)) VIEWS_GDS=$(abspath $(VIEWS_GDS)) 
 views_check_args = --views $(VIEWS_DIR) --platform $(VIEWS_PLATFORM) --config $(VIEWS_CONFIG) \
 	--parasitics $(VIEWS_PARASITICS)
 
-.PHONY: views views-selftest
+# content keys
+# every recipe is entered (FORCE) and flow/stage.py skips the step while the content of its prerequisites and its
+# command line match the key. A target's variables pass on to the prerequisites it builds, so each step sets all four.
+views_keys := $(views_run)/keys
+views_libraries := $(VIEWS_PLATFORM)/lib/NLDM
+views_sdc_source := /opt/signoff/sdc.tcl
+views_keyed = @$(PYTHON) flow/stage.py $(views_step) --keys $(views_keys) --inputs "$(filter-out FORCE,$^)" \
+	--results "$(views_results)" --command '$(subst ','\'',$(views_command))' $(views_probes)
+views_openroad := --probe "$(OPENROAD) -version"
+# sed needs a literal hash, which make would read as a comment inside a variable
+views_hash := \#
+
+.PHONY: views views-selftest FORCE
 
 views: $(views_layout) $(views_lef) $(views_libs) $(views_sdcs) $(views_checks)
 	$(PYTHON) scripts/check_views.py $(views_check_args)
@@ -47,58 +59,100 @@ views: $(views_layout) $(views_lef) $(views_libs) $(views_sdcs) $(views_checks)
 views-selftest: $(views_layout) $(views_lef) $(views_libs) $(views_sdcs) $(views_checks)
 	$(PYTHON) scripts/check_views.py $(views_check_args) --selftest
 
-$(views_layout) &: $(VIEWS_ODB) $(views_gds) flow/views.tcl
-	mkdir -p $(views_run)
-	VIEWS_STEP=layout $(views_env) $(OPENROAD) -no_init -threads 1 -exit flow/views.tcl > $(views_run)/layout.log 2>&1 \
-		|| { rm -f $(views_layout); tail -20 $(views_run)/layout.log; exit 1; }
+$(views_layout): views_step := views-layout
+$(views_layout): views_results = $(views_layout)
+$(views_layout): views_probes = $(views_openroad)
+$(views_layout): views_command = mkdir -p $(views_run) \
+	&& { VIEWS_STEP=layout $(views_env) $(OPENROAD) -no_init -threads 1 -exit flow/views.tcl > $(views_run)/layout.log 2>&1 \
+		|| { rm -f $(views_layout); tail -20 $(views_run)/layout.log; exit 1; }; }
+$(views_layout) &: $(VIEWS_ODB) $(views_gds) flow/views.tcl $(if $(views_spef),$(VIEWS_PLATFORM)/rcx_patterns.rules) FORCE
+	$(views_keyed)
 
 # the tool's abstract with the L's obstructions, the OVERLAP rectangles and the feed points
-$(views_lef): $(views_run)/abstract_raw.lef $(views_run)/outline.txt $(VIEWS_CONFIG) scripts/abstract_lef.py
-	$(PYTHON) scripts/abstract_lef.py --raw $(views_run)/abstract_raw.lef --outline $(views_run)/outline.txt \
-		--config $(VIEWS_CONFIG) --output $@ || { rm -f $@; exit 1; }
+$(views_lef): views_step := views-lef
+$(views_lef): views_results = $@
+$(views_lef): views_probes =
+$(views_lef): views_command = $(PYTHON) scripts/abstract_lef.py --raw $(views_run)/abstract_raw.lef \
+	--outline $(views_run)/outline.txt --config $(VIEWS_CONFIG) --output $@ || { rm -f $@; exit 1; }
+$(views_lef): $(views_run)/abstract_raw.lef $(views_run)/outline.txt $(VIEWS_CONFIG) scripts/abstract_lef.py FORCE
+	$(views_keyed)
 
 # the kit's technology LEF has its OVERLAP layer commented out, so the read uses a run-time copy with it
-$(views_run)/tech_overlap.lef: $(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef
-	mkdir -p $(@D)
-	sed -e 's/^#LAYER OVERLAP/LAYER OVERLAP/' -e 's/^#  TYPE OVERLAP ;/  TYPE OVERLAP ;/' \
-		-e 's/^#END OVERLAP/END OVERLAP/' $< > $@
-	test "$$(grep -c -e '^LAYER OVERLAP' -e '^  TYPE OVERLAP ;' -e '^END OVERLAP' $@)" = 3 \
-		|| { echo "no OVERLAP layer to enable in $<" >&2; rm -f $@; exit 1; }
+$(views_run)/tech_overlap.lef: views_step := views-tech-lef
+$(views_run)/tech_overlap.lef: views_results = $@
+$(views_run)/tech_overlap.lef: views_probes =
+$(views_run)/tech_overlap.lef: views_command = mkdir -p $(@D) \
+	&& sed -e 's/^$(views_hash)LAYER OVERLAP/LAYER OVERLAP/' -e 's/^$(views_hash)  TYPE OVERLAP ;/  TYPE OVERLAP ;/' \
+		-e 's/^$(views_hash)END OVERLAP/END OVERLAP/' $< > $@ \
+	&& { test "$$(grep -c -e '^LAYER OVERLAP' -e '^  TYPE OVERLAP ;' -e '^END OVERLAP' $@)" = 3 \
+		|| { echo "no OVERLAP layer to enable in $<" >&2; rm -f $@; exit 1; }; }
+$(views_run)/tech_overlap.lef: $(VIEWS_PLATFORM)/lef/asap7_tech_1x_201209.lef FORCE
+	$(views_keyed)
 
-$(views_run)/abstract_read.log: $(views_lef) $(views_run)/tech_overlap.lef flow/views.tcl
-	VIEWS_STEP=abstract VIEWS_TECH_LEF=$(abspath $(views_run)/tech_overlap.lef) $(views_env) \
-		$(OPENROAD) -no_init -threads 1 -exit flow/views.tcl > $@ 2>&1 || { tail -20 $@; mv $@ $@.failed; exit 1; }
+$(views_run)/abstract_read.log: views_step := views-abstract-read
+$(views_run)/abstract_read.log: views_results = $@
+$(views_run)/abstract_read.log: views_probes = $(views_openroad)
+$(views_run)/abstract_read.log: views_command = rm -f $@.failed \
+	&& { VIEWS_STEP=abstract VIEWS_TECH_LEF=$(abspath $(views_run)/tech_overlap.lef) $(views_env) \
+		$(OPENROAD) -no_init -threads 1 -exit flow/views.tcl > $@ 2>&1 || { tail -20 $@; mv $@ $@.failed; exit 1; }; }
+$(views_run)/abstract_read.log: $(views_lef) $(views_run)/tech_overlap.lef flow/views.tcl FORCE
+	$(views_keyed)
 
-# write_timing_model counts the delay of the clock port's driving cell into every arc, so the models are
-# written from copies of the mode's SDC without its set_driving_cell line
-$(views_model_sdcs): $(views_run)/model_%.sdc: $(VIEWS_CONSTRAINTS)/%.sdc
-	mkdir -p $(@D)
-	test "$$(grep -c '^set_driving_cell ' $<)" = 1 || { echo "$< has no single set_driving_cell line" >&2; exit 1; }
-	grep -v '^set_driving_cell ' $< > $@
+# write_timing_model counts the delay of a clock port's driving cell into every arc, so the models are
+# written from copies of the mode's SDC whose set_driving_cell leaves out the clock ports
+$(views_model_sdcs): views_step = views-model-sdc-$*
+$(views_model_sdcs): views_results = $@
+$(views_model_sdcs): views_probes =
+$(views_model_sdcs): views_command = mkdir -p $(@D) \
+	&& { test "$$(grep -c '^set_driving_cell .*\[all_inputs\]$$' $<)" = 1 \
+		|| { echo "$< has no single set_driving_cell line on [all_inputs]" >&2; exit 1; }; } \
+	&& sed 's/^\(set_driving_cell .*\)\[all_inputs\]$$/\1[all_inputs -no_clocks]/' $< > $@
+$(views_model_sdcs): $(views_run)/model_%.sdc: $(VIEWS_CONSTRAINTS)/%.sdc FORCE
+	$(views_keyed)
 
 # one session per corner and mode
+$(views_shift_libs): views_step = views-model-shift-$*
+$(views_shift_libs): views_results = $@
+$(views_shift_libs): views_probes = $(views_openroad)
+$(views_shift_libs): views_command = VIEWS_STEP=model VIEWS_MODE=shift VIEWS_CORNER=$* \
+	VIEWS_SDC=$(abspath $(views_run)/model_shift.sdc) $(views_env) \
+	$(OPENROAD) -no_init -threads 1 -exit flow/views.tcl > $(views_run)/model_shift_$*.log 2>&1 \
+	|| { rm -f $@; tail -20 $(views_run)/model_shift_$*.log; exit 1; }
 $(views_shift_libs): $(VIEWS_DIR)/$(views_name)_shift_%.lib: $(VIEWS_ODB) $(views_run)/model_shift.sdc $(views_spef) \
-		flow/views.tcl flow/views_shift.tcl
-	VIEWS_STEP=model VIEWS_MODE=shift VIEWS_CORNER=$* VIEWS_SDC=$(abspath $(views_run)/model_shift.sdc) $(views_env) \
-		$(OPENROAD) -no_init -threads 1 -exit flow/views.tcl > $(views_run)/model_shift_$*.log 2>&1 \
-		|| { rm -f $@; tail -20 $(views_run)/model_shift_$*.log; exit 1; }
+		$(views_sdc_source) $(views_libraries) flow/views.tcl flow/views_shift.tcl FORCE
+	$(views_keyed)
 
+$(views_func_libs): views_step = views-model-func-$*
+$(views_func_libs): views_results = $@
+$(views_func_libs): views_probes = $(views_openroad)
+$(views_func_libs): views_command = VIEWS_STEP=model VIEWS_MODE=func VIEWS_CORNER=$* \
+	VIEWS_SDC=$(abspath $(views_run)/model_func.sdc) $(views_env) \
+	$(OPENROAD) -no_init -threads 1 -exit flow/views.tcl > $(views_run)/model_func_$*.log 2>&1 \
+	|| { rm -f $@; tail -20 $(views_run)/model_func_$*.log; exit 1; }
 $(views_func_libs): $(VIEWS_DIR)/$(views_name)_%.lib: $(VIEWS_ODB) $(views_run)/model_func.sdc $(views_spef) \
-		flow/views.tcl
-	VIEWS_STEP=model VIEWS_MODE=func VIEWS_CORNER=$* VIEWS_SDC=$(abspath $(views_run)/model_func.sdc) $(views_env) \
-		$(OPENROAD) -no_init -threads 1 -exit flow/views.tcl > $(views_run)/model_func_$*.log 2>&1 \
-		|| { rm -f $@; tail -20 $(views_run)/model_func_$*.log; exit 1; }
+		$(views_sdc_source) $(views_libraries) flow/views.tcl FORCE
+	$(views_keyed)
 
 # hand-off constraints: the mode's SDC read on the final layout at all three corners and written out resolved
-$(views_sdcs): $(VIEWS_DIR)/$(views_name)_%.sdc: $(VIEWS_ODB) $(VIEWS_CONSTRAINTS)/%.sdc $(views_spef) flow/views.tcl flow/views_shift.tcl
-	mkdir -p $(views_run)
-	VIEWS_STEP=sdc VIEWS_MODE=$* VIEWS_SDC=$(abspath $(VIEWS_CONSTRAINTS)/$*.sdc) $(views_env) \
+$(views_sdcs): views_step = views-sdc-$*
+$(views_sdcs): views_results = $@
+$(views_sdcs): views_probes = $(views_openroad)
+$(views_sdcs): views_command = mkdir -p $(views_run) \
+	&& { VIEWS_STEP=sdc VIEWS_MODE=$* VIEWS_SDC=$(abspath $(VIEWS_CONSTRAINTS)/$*.sdc) $(views_env) \
 		$(OPENROAD) -no_init -threads 1 -exit flow/views.tcl > $(views_run)/sdc_$*.log 2>&1 \
-		|| { rm -f $@; tail -20 $(views_run)/sdc_$*.log; exit 1; }
+		|| { rm -f $@; tail -20 $(views_run)/sdc_$*.log; exit 1; }; }
+$(views_sdcs): $(VIEWS_DIR)/$(views_name)_%.sdc: $(VIEWS_ODB) $(VIEWS_CONSTRAINTS)/%.sdc $(views_spef) \
+		$(views_sdc_source) $(views_libraries) flow/views.tcl flow/views_shift.tcl FORCE
+	$(views_keyed)
 
 # each written SDC read by OpenSTA against the hand-off netlist; scripts/check_views.py judges the log
-$(views_sdc_logs): $(views_run)/sdc_check_%.log: $(VIEWS_DIR)/$(views_name)_%.sdc $(VIEWS_DIR)/$(views_name).v \
-		flow/views_sdc_check.tcl
-	VIEWS_PLATFORM=$(abspath $(VIEWS_PLATFORM)) VIEWS_CHECK_SDC=$(abspath $<) \
+$(views_sdc_logs): views_step = views-sdc-check-$*
+$(views_sdc_logs): views_results = $@
+$(views_sdc_logs): views_probes = --probe "$(STA) -version"
+$(views_sdc_logs): views_command = rm -f $@.failed \
+	&& { VIEWS_PLATFORM=$(abspath $(VIEWS_PLATFORM)) VIEWS_CHECK_SDC=$(abspath $<) \
 		VIEWS_NETLIST=$(abspath $(VIEWS_DIR)/$(views_name).v) \
-		$(STA) -no_init -exit flow/views_sdc_check.tcl > $@ 2>&1 || { tail -20 $@; mv $@ $@.failed; exit 1; }
+		$(STA) -no_init -exit flow/views_sdc_check.tcl > $@ 2>&1 || { tail -20 $@; mv $@ $@.failed; exit 1; }; }
+$(views_sdc_logs): $(views_run)/sdc_check_%.log: $(VIEWS_DIR)/$(views_name)_%.sdc $(VIEWS_DIR)/$(views_name).v \
+		$(views_libraries) flow/views_sdc_check.tcl FORCE
+	$(views_keyed)
