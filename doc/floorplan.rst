@@ -19,10 +19,11 @@ With ``A_cells`` the cell area and ``A_macros`` the macro area,
     H = sqrt((A_cells + A_macros) / (0.52 x 1.312))
 
 rounded up to two rows, and ``W = 1.6 H`` rounded to the site grid. The ten
-macros take 12,393 um2 (3 x 1556.1, 4 x 1404.5 and 3 x 702.2) and the frozen
-netlist 16,573 um2 of cells, which gives the outline below. The chip places
-twelve instances with the box compressor in each notch, so the outline is a
-fixed part of the interface and no longer follows the netlist.
+macros take 12,393 um2 (3 x 1556.1, 4 x 1404.5 and 3 x 702.2). Release 1.1 is
+derived from its frozen netlist, 16,013 um2 of cells, which gives the outline
+below (``flow/floorplan.py --derive`` prints it). The chip places twelve
+instances with the box compressor in each notch, so the outline is a fixed part
+of the interface and no longer follows the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -31,18 +32,20 @@ fixed part of the interface and no longer follows the netlist.
      - Width (um)
      - Height (um)
    * - die, bounding box
-     - 334.368
-     - 210.600
+     - 330.912
+     - 208.440
    * - core, bounding box
-     - 330.048
-     - 206.280
+     - 326.592
+     - 204.120
    * - notch, die corner
-     - 132.030
-     - 92.340
+     - 130.680
+     - 91.800
 
 The core sits 2.16 um inside the die on every side. The notch starts at
-x = 202.338 um and y = 118.260 um in die coordinates. The die covers
-70,417.9 um2 as a bounding box, within the 70,500 um2 goal.
+x = 200.232 um and y = 116.640 um in die coordinates. The die covers
+68,975.3 um2 as a bounding box, within the 70,500 um2 goal and 1,442.6 um2
+(2.0%) less than release 1.0 (334.368 um by 210.600 um, derived from 16,573 um2
+of cells).
 
 The floorplan step fails when a netlist fills the fixed L outside 50% to 54%,
 two points either side of the derivation. A netlist outside that band needs a
@@ -133,6 +136,8 @@ routing stops at M7.
 
 The top level feeds each rail at points on the M7 straps, on a square array
 with a 43.2 um pitch. Coordinates are in um from the die's lower left corner.
+``scripts/feed_points.py`` writes the lists in the sign-off configuration from
+the floorplan's outline.
 
 .. list-table::
    :header-rows: 1
@@ -144,12 +149,15 @@ with a 43.2 um pitch. Coordinates are in um from the die's lower left corner.
      - 5.756 + 43.2 i, i = 0 to 7
      - 21.6 + 43.2 j, j = 0 to 4
    * - VSS
-     - 26.46 + 43.2 i, i = 0 to 7
+     - 26.46 + 43.2 i, i = 0 to 6, and 318.06
      - 21.6 + 43.2 j, j = 0 to 4
 
-Straps east of x = 200.7 um end at the notch (y = 118.188 um), so they carry
-only the three lower points. Each rail has 34 feed points. Static IR drop is
-judged with these points as the only sources.
+Straps east of the notch corner end at y = 114.48 um, so they carry only the
+three lower points, and the rows above the notch end at x = 198.07 um. Where
+the array stops more than 21.6 um short of the east edge or of the notch, the
+net's last strap before it gets a column as well: VSS at x = 318.06 um below
+the notch and at x = 188.46 um above it. Each rail has 34 feed points. Static
+IR drop is judged with these points as the only sources.
 
 The array was 43.2 um by 51.84 um with 26 points a rail up to run 06. The drop
 map of run 06 put the worst area (2.95% on VDD, 2.91% on VSS) in the middle of

@@ -27,6 +27,11 @@ export SYNTH_ARGS = -noabc
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_HDL_FRONTEND = slang
+# units that kept their margin under area-only mapping are mapped for area; the arithmetic stays on the
+# speed script, since area mapping left its carry chains 0.7 to 1 ns slow at placement (run 10)
+export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
+export SYNTH_AREA_SCRIPT = $(PROJECT_DIR)/flow/abc_area.script
+export SYNTH_AREA_MODULES = displacement_decoder* record_queue* block_queue* node_reduction*
 
 # corners for timing repair
 export CORNERS = slow fast

@@ -13,10 +13,10 @@ NOTCH_WIDTH = 0.40
 NOTCH_HEIGHT = 0.45
 
 # core outline fixed at RTL freeze (derived at 52 % from the frozen netlist)
-CORE_WIDTH = 330.048
-CORE_HEIGHT = 206.280
-NOTCH_X = 198.018
-NOTCH_Y = 113.940
+CORE_WIDTH = 326.592
+CORE_HEIGHT = 204.120
+NOTCH_X = 195.912
+NOTCH_Y = 112.320
 
 ROW = 0.270
 SITE = 0.054
@@ -284,6 +284,7 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--selftest", action="store_true")
+    parser.add_argument("--derive", action="store_true", help="print the outline that this netlist derives, and stop")
     args = parser.parse_args()
 
     block, micron, cell_area, macros, ports = read_design(args.odb)
@@ -293,6 +294,10 @@ def main():
     bank = size_of(roles["HB0"], micron)
     table = size_of(roles["BT0"], micron)
     derived = outline(cell_area, macro_area, queue, bank, table)
+    if args.derive:
+        print(f"cells {cell_area:.1f} um2, macros {macro_area:.1f} um2: core W {derived[0]:.3f} H {derived[1]:.3f}, "
+              f"notch from x {derived[2]:.3f} y {derived[3]:.3f}")
+        return
     width, height, notch_x, notch_y = CORE_WIDTH, CORE_HEIGHT, NOTCH_X, NOTCH_Y
     l_area = width * height - (width - notch_x) * (height - notch_y)
     band = band_failure(cell_area + macro_area, l_area)

@@ -36,7 +36,7 @@ STAGE = @$(PYTHON) flow/stage.py $@ --keys $(FLOW_WORK)/keys --order "$(STAGES)"
 FLOW_RTL = $(shell $(PYTHON) -c "import json; print(*json.load(open('design.json'))['files'])")
 
 # the platform copy holds its own path, so the kit and the script that copies it are keyed instead
-synth_inputs = $(FLOW_RTL) constraints/func.sdc flow/config.mk scripts/make_platform.py $(FLOW_HOME)/platforms/asap7 \
+synth_inputs = $(FLOW_RTL) constraints/func.sdc flow/config.mk flow/synth.tcl flow/abc_area.script scripts/make_platform.py $(FLOW_HOME)/platforms/asap7 \
 	$(FLOW_HOME)/Makefile $(FLOW_HOME)/scripts $(FLOW_HOME)/util
 synth_results = $(addprefix $(FLOW_RESULTS)/,1_2_yosys.v 1_synth.odb 1_synth.sdc)
 synth_command = $(ORFS) clean_synth && $(ORFS) do-yosys-canonicalize do-yosys do-1_synth

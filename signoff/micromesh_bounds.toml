@@ -74,6 +74,8 @@ reason = "the flow swaps flip-flops for scan flip-flops after synthesis and stit
 # supply feed points
 # the top level feeds each rail at M7 points on a 43.2 um square array, on alternate straps of each
 # net, with none over the notch; the row at 108 um lies under the densest logic (run 06 drop map)
+# where the array stops more than 21.6 um short of the east edge or the notch, the net's last strap
+# there gets a column too; the lists are written by scripts/feed_points.py from the floorplan's outline.mk
 [power]
 sources.VDD = [
   ["M7", 5.756, 21.60],
@@ -132,20 +134,20 @@ sources.VSS = [
   ["M7", 156.06, 108.00],
   ["M7", 156.06, 151.20],
   ["M7", 156.06, 194.40],
+  ["M7", 188.46, 151.20],
+  ["M7", 188.46, 194.40],
   ["M7", 199.26, 21.60],
   ["M7", 199.26, 64.80],
   ["M7", 199.26, 108.00],
-  ["M7", 199.26, 151.20],
-  ["M7", 199.26, 194.40],
   ["M7", 242.46, 21.60],
   ["M7", 242.46, 64.80],
   ["M7", 242.46, 108.00],
   ["M7", 285.66, 21.60],
   ["M7", 285.66, 64.80],
   ["M7", 285.66, 108.00],
-  ["M7", 328.86, 21.60],
-  ["M7", 328.86, 64.80],
-  ["M7", 328.86, 108.00]
+  ["M7", 318.06, 21.60],
+  ["M7", 318.06, 64.80],
+  ["M7", 318.06, 108.00]
 ]
 
 # clock-domain crossings
