@@ -85,3 +85,11 @@ Runs
      - 0
      - 0 router markers, 0 beyond stock rules
      - 18,092 final
+   * - 10 area recovery
+     - detailed placement (5 threads)
+     - +1.4 (SS, func, ideal clocks)
+     - 0
+     -
+     - not routed
+     - not run
+     - 16,013 at synthesis (1.0 RTL: 13,252 area-mapped, -698 ps)
