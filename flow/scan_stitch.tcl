@@ -88,12 +88,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     utl::error FLW 912 "scan chain $chain has no registers"
   }
 
+  # scan_in drives the chain through a buffer of its own, so that no register sits on the port and hold
+  # repair has a cell to work with (run 11 missed hold by 5.6 ps where scan_in[1] fed a register directly)
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set net [$scan_in getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block "scan_in_$chain"]
     $scan_in connect $net
   }
+  set buffer [odb::dbInst_create $block $port_buffer scan_in_buffer_$chain]
+  [$buffer findITerm A] connect $net
+  set net [odb::dbNet_create $block scan_chain_$chain]
+  [$buffer findITerm Y] connect $net
+  lassign [pin_location $scan_in] pin_x pin_y
+  $buffer setLocation [expr {max($core_x0, min($pin_x, $core_x1 - [$port_buffer getWidth]))}] \
+    [expr {max($core_y0, min($pin_y, $core_y1 - [$port_buffer getHeight]))}]
+  $buffer setPlacementStatus PLACED
   foreach entry $flops {
     set inst [lindex $entry 0]
     set si [$inst findITerm SI]
