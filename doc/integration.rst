@@ -47,13 +47,13 @@ the flow) into ``build/views`` and checks them with ``scripts/check_views.py``.
 Outline and notch
 =================
 
-The die is an L inside a 334.368 um by 210.600 um bounding box (70,417.9 um2).
-The notch is the northeast corner from x = 202.338 um and y = 118.260 um, 132.030
-um by 92.340 um, and belongs to the box compressor. The block draws nothing in
+The die is an L inside a 330.912 um by 208.440 um bounding box (68,975.3 um2).
+The notch is the northeast corner from x = 200.232 um and y = 116.640 um, 130.680
+um by 91.800 um, and belongs to the box compressor. The block draws nothing in
 it on any layer. The outline is fixed, and the floorplan document derives it.
 
-The abstract gives the L as two OVERLAP rectangles, (0, 0) to (334.368, 118.26)
-and (0, 118.26) to (202.338, 210.6). The kit's technology LEF has its OVERLAP
+The abstract gives the L as two OVERLAP rectangles, (0, 0) to (330.912, 116.64)
+and (0, 116.64) to (200.232, 208.44). The kit's technology LEF has its OVERLAP
 layer commented out, so the top level must enable that layer to read the L. A
 reader without it drops the OVERLAP rectangles with a warning and keeps the
 obstructions, which already leave the notch free.
@@ -80,7 +80,7 @@ Pins
      - west, in the gap between the block queue and the record queue
      - M4 and M6, alternating
    * - ``out_*``
-     - the notch's vertical inner edge (x = 202.338 um), below the table SRAM
+     - the notch's vertical inner edge (x = 200.232 um), below the table SRAM
      - M4
    * - ``clk``, ``rst_n``, APB, ``test_mode``, ``scan_en``, ``scan_in``,
        ``scan_out``

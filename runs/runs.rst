@@ -93,3 +93,11 @@ Runs
      - not routed
      - not run
      - 16,013 at synthesis (1.0 RTL: 13,252 area-mapped, -698 ps)
+   * - 11 first 1.1 pass
+     - sign-off (FAIL: hold and a port buffer at the scan inputs)
+     - +16.9 (SS, func)
+     - 0
+     - -5.6 (SS)
+     - 0
+     - 0 router markers, 0 beyond stock rules
+     - 17,744 final
