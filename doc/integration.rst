@@ -5,9 +5,9 @@ Integration notes
 The builder places twelve instances of ``micromesh_bounds``, one in each
 graphics processing cluster, each with the box compressor in its notch. The
 block is hardened flat on the seven-layer ASAP7 stack (M1 to M7) and handed
-over as the views below. Every figure here comes from run 09, the release run
-(layout built from commit ``3d9f59b``, views and sign-off at ``be1eed0``,
-release 1.0), unless another run is named. Runs are recorded in ``runs/``.
+over as the views below. Every figure here comes from run 12, the release run
+of release 1.1 (layout, views and sign-off from commit ``2d03daf``), unless
+another run is named. Runs are recorded in ``runs/``.
 
 Views
 =====
@@ -186,10 +186,10 @@ func have no arcs. Only ``out_ready`` reaches SRAM pins (the chip enables of
 the output-side SRAMs), so its arcs may rest on the SRAMs' typical-only timing
 at every corner and are estimates. No SRAM output reaches a port.
 
-The ranges below are read from the func models of run 09, in ps, over every
-pin of a group and both edges. Those models were written with no driving cell
-on any input. Setup and hold are against the clock port, and clock-to-output
-is taken at the smallest load of each table.
+The ranges below are read from the func models of run 12 by
+``scripts/model_ranges.py``, in ps, over every pin of a group and both edges.
+Setup and hold are against the clock port, and clock-to-output is taken at
+the smallest load of each table.
 
 .. list-table::
    :header-rows: 1
@@ -199,33 +199,33 @@ is taken at the smallest load of each table.
      - TT
      - FF
    * - ``in_*`` setup / hold to ``clk``
-     - -190 to -106 / 148 to 221
-     - -150 to -104 / 132 to 176
-     - -127 to -100 / 119 to 151
+     - -201 to -170 / 206 to 232
+     - -158 to -140 / 161 to 183
+     - -134 to -119 / 135 to 156
    * - ``out_ready`` setup / hold to ``clk``
-     - 100 to 137 / 221 to 226
-     - 59 to 77 / 170 to 176
-     - 47 / 143 to 149
+     - 121 to 131 / 196 to 203
+     - 78 to 82 / 151 to 161
+     - 58 to 72 / 133 to 138
    * - APB inputs setup / hold to ``apb_clk``
-     - 27 to 199 / -73 to 1
-     - 14 to 134 / -46 to 4
-     - 8 to 99 / -29 to 9
+     - 45 to 203 / -79 to -2
+     - 28 to 136 / -51 to 1
+     - 19 to 99 / -33 to 6
    * - ``scan_in[1:15]`` setup / hold to ``clk``
-     - -221 to -182 / 216 to 265
-     - -169 to -145 / 168 to 200
-     - -141 to -122 / 142 to 167
+     - -220 to -144 / 171 to 267
+     - -168 to -114 / 133 to 198
+     - -138 to -91 / 110 to 163
    * - ``clk`` to ``out_valid``, ``out_data``, ``out_last``
-     - 445 to 615
-     - 329 to 461
-     - 263 to 378
+     - 440 to 652
+     - 324 to 484
+     - 258 to 391
    * - ``clk`` to ``in_ready``
-     - 591 to 601
-     - 434 to 446
-     - 345 to 357
+     - 604 to 613
+     - 441 to 453
+     - 349 to 361
    * - ``apb_clk`` to APB outputs
-     - 168 to 232
-     - 122 to 165
-     - 94 to 127
+     - 167 to 222
+     - 121 to 159
+     - 93 to 123
 
 The negative setup and large hold on the stream inputs come from the clock
 tree inside the block: data is captured about 345 ps (SS) after the clock
@@ -238,7 +238,8 @@ Scan
 The block has full scan with 16 chains. Chain 0 holds the ``apb_clk`` domain
 and chains 1 to 15 the ``clk`` domain, with ``scan_in[i]`` and ``scan_out[i]``
 on the south edge. Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` at
-1. Every ``scan_out`` leaves through its own buffer at the pin.
+1. Every ``scan_in`` enters and every ``scan_out`` leaves through its own
+buffer at the pin.
 
 .. list-table::
    :header-rows: 1
@@ -251,18 +252,18 @@ on the south edge. Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` at
      - ``apb_clk``
      - 52
      - 52
-   * - 1 to 7, 9 to 14
+   * - 1, 8
      - ``clk``
-     - 986
-     - 986
-   * - 8, 15
+     - 947
+     - 947
+   * - 2 to 7, 9 to 15
      - ``clk``
-     - 987
-     - 987
+     - 948
+     - 948
 
-A full load therefore takes 987 shift cycles (9.87 us at 100 MHz). The chains
+A full load therefore takes 948 shift cycles (9.48 us at 100 MHz). The chains
 are stitched by location after detailed placement, and no chain ends on the
-first stage of a synchroniser. The chain lengths are those of runs 08 and 09.
+first stage of a synchroniser. The chain lengths are those of run 12.
 The scan flip-flops (SDFHx1) have only an inverting output, so the data
 inverts at every stage, and the order and polarity of each chain are read
 from the netlist.
@@ -286,27 +287,27 @@ IR-drop figure, so the supply connections must land on each of them.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run 09, SS, workload)
+   * - figure (run 12, SS, workload)
      - one instance
      - twelve instances
    * - total power
-     - 65.7 mW
-     - 789 mW
+     - 64.5 mW
+     - 774 mW
    * - of which SRAMs (as the specification estimates them)
      - 17.6 mW
      - 212 mW
    * - of which leakage
-     - 1.5 mW
-     - 18 mW
+     - 1.4 mW
+     - 17 mW
    * - static drop from ideal feed points, VDD / VSS
-     - 2.46% / 2.38% (15.5 mV / 15.0 mV)
+     - 2.42% / 2.39% (15.2 mV / 15.1 mV)
      -
 
 The limit of 3% of 0.63 V is shared between the levels, since their drops
-add. The block uses 2.46% of it with ideal sources at its feed points, so the
-chip's grid and bumps may drop at most 0.54% (3.4 mV) at each feed point.
-The worst area lies in the middle of the L (x = 150 to 165 um, y = 80 to
-92 um), under the densest arithmetic logic.
+add. The block uses 2.42% of it with ideal sources at its feed points, so the
+chip's grid and bumps may drop at most 0.58% (3.7 mV) at each feed point.
+The worst points lie in the middle of the L (x = 150 to 180 um, y = 84 to
+93 um), at the arithmetic clock's buffers under the densest logic.
 
 Estimates
 =========

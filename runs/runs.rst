@@ -101,3 +101,11 @@ Runs
      - 0
      - 0 router markers, 0 beyond stock rules
      - 17,744 final
+   * - 12 release 1.1
+     - sign-off (PASS)
+     - +13.7 (SS, func)
+     - 0
+     - +2.4 (FF)
+     - 0
+     - 0 router markers, 0 beyond stock rules
+     - 17,744 final
