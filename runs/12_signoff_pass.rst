@@ -142,3 +142,15 @@ Still thin
   margin in that session, while sign-off reads one corner at a time.
 - Setup at SS is +13.7 ps, in the corner generator's operand select.
 - Drop is 2.42% of 3% on VDD from ideal feed points.
+
+Release check
+=============
+
+``signoff run signoff/micromesh_bounds.toml --release`` ran on the same build
+and compared the figures with the ``runs/signoff.csv`` just written::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS micromesh_bounds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A clean-clone run of ``.ci/run`` on commit ``21af563`` passed in 1,372 s with
+``FLOW_CORES=4`` on four cores, beside the ten-thread run 11.
