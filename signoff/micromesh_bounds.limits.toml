@@ -67,8 +67,8 @@ figure = "triangle_lane_cycles"
 value = "bench_triangle_cycles * bench_lanes"
 max = 1536
 
-# outline at RTL freeze: the L at 52% utilisation of the frozen netlist and macros,
-# die 334.368 x 210.600 um (bounding box)
+# outline of the smaller netlist: the L at 52% utilisation of the frozen netlist and macros,
+# die 330.912 x 208.440 um (bounding box)
 [[goal]]
 figure = "die_area_um2"
-max = 70500
+max = 69000
