@@ -6,7 +6,7 @@ CHECK_STAGE ?= global-place
 .PHONY: test check-model cases bench equiv equiv-selftest equiv-copies mutant-proofs mutant-proofs-selftest early
 
 # continuous integration
-test: check-model bench equiv equiv-selftest mutant-proofs global-place floorplan-check floorplan-check-selftest floorplan-selftest early
+test: check-model bench equiv equiv-selftest power-split-selftest mutant-proofs global-place floorplan-check floorplan-check-selftest floorplan-selftest early
 
 check-model:
 	$(PYTHON) model/test_model.py
@@ -62,7 +62,8 @@ include flow/views.mk
 FINAL_RESULTS ?= $(ECO_RESULTS)
 PYTHON_EXE ?= python3
 
-.PHONY: signoff own-checks own-checks-selftest xcheck root-latency scan-shift slvt-share gds-layers l-utilisation throughput
+.PHONY: signoff own-checks own-checks-selftest xcheck root-latency scan-shift slvt-share gds-layers l-utilisation throughput \
+	power-split power-split-selftest power-estimate
 
 xcheck:
 	$(PYTHON) scripts/xcheck.py
@@ -84,6 +85,31 @@ gds-layers:
 
 l-utilisation:
 	$(OPENROAD) -python -exit scripts/l_utilisation.py $(FINAL_RESULTS)/6_final.odb
+
+# power by class, unit, clock gate and hold buffer from the sign-off power report
+power-split:
+	$(PYTHON) scripts/power_split.py --out build/power_split
+
+power-split-selftest:
+	$(PYTHON) scripts/power_split.py --selftest
+
+# the same split on a placed or clock-tree database, with placement parasitics and the workload's
+# activity on that netlist; the sign-off power step fails on an unrouted database, after it has written
+# the activity, so its exit status is ignored and the activity file is the proof
+ESTIMATE_STAGE ?= 4_cts
+ESTIMATE_DIR := $(CURDIR)/build/power_estimate/$(ESTIMATE_STAGE)
+POWER_JOBS ?= 2
+
+power-estimate:
+	rm -rf $(ESTIMATE_DIR)
+	mkdir -p $(ESTIMATE_DIR)/flow/base $(ESTIMATE_DIR)/flow/eco
+	ln -s $(FLOW_RESULTS)/1_2_yosys.v $(ESTIMATE_DIR)/flow/base/1_2_yosys.v
+	ln -s $(FLOW_RESULTS)/$(ESTIMATE_STAGE).odb $(ESTIMATE_DIR)/flow/eco/6_final.odb
+	-signoff run $(CONFIG) --only power -j $(POWER_JOBS) -D flow=$(ESTIMATE_DIR)/flow --out $(ESTIMATE_DIR)/signoff
+	test -s $(ESTIMATE_DIR)/signoff/activity/activity.tcl
+	$(PYTHON) scripts/power_split.py --estimate $(FLOW_RESULTS)/$(ESTIMATE_STAGE).odb \
+		--sdc $(FLOW_RESULTS)/$(ESTIMATE_STAGE).sdc --activity $(ESTIMATE_DIR)/signoff/activity/activity.tcl \
+		--out $(ESTIMATE_DIR) $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE))
 
 own-checks: xcheck throughput root-latency scan-shift slvt-share gds-layers l-utilisation
 

@@ -146,6 +146,8 @@ Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`) and Python 3.
 | `make views` | GDS, LEF, netlists, SPEF, SDC and Liberty at SS, TT and FF in func and shift, and the output pin order, in `build/views`, then their checks (`make views-selftest` plants faults); each view reruns only when the content of its inputs changes |
 | `make own-checks` | four-state reset check, throughput, root latency, scan shift, SLVT share, M8 and M9 shapes, utilisation of the L |
 | `make own-checks-selftest` | the same scripts fed with faults that each must catch |
+| `make power-split`, `make power-split-selftest` | the sign-off power at SS by class, unit, clock gate and hold buffer, as list-tables and JSON in `build/power_split` (about 4 minutes), and the same split fed faults that it must catch |
+| `make power-estimate ESTIMATE_STAGE=4_cts` | the same split on `4_cts.odb` or `3_place.odb` with placement parasitics and the workload's activity on that netlist (about 8 minutes) |
 | `make floorplan-check` | the globally placed design held to the floorplan, supply and scan targets |
 | `make floorplan-selftest` | the floorplan step's checks fed an abutted SRAM stack, an off-grid SRAM and a larger netlist |
 
