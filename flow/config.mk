@@ -32,6 +32,9 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SCRIPT = $(PROJECT_DIR)/flow/synth.tcl
 export SYNTH_AREA_SCRIPT = $(PROJECT_DIR)/flow/abc_area.script
 export SYNTH_AREA_MODULES = displacement_decoder* record_queue* block_queue* node_reduction*
+# clock gates for register banks of eight and more that share an enable
+export SYNTH_CLOCK_GATE = ICGx1_ASAP7_75t_L
+export SYNTH_CLOCK_GATE_MIN = 8
 
 # corners for timing repair
 export CORNERS = slow fast

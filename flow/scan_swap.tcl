@@ -42,5 +42,38 @@ foreach inst [$block getInsts] {
   [$scan_inst findITerm SI] connect $output
   incr swapped
 }
+
+# clock gates from synthesis
+# their test enable is tied low in the netlist; on scan_en they pass every shift clock to the chains
+set joined 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set test_enable [$inst findITerm SE]
+  set tie [$test_enable getNet]
+  if {$tie eq $scan_enable} {
+    continue
+  }
+  set driver NULL
+  if {$tie ne "NULL"} {
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+  }
+  if {$driver eq "NULL" || ![string match TIELO* [[$driver getMaster] getName]]} {
+    utl::error FLW 903 "clock gate [$inst getName] has its test enable neither on scan_en nor tied low"
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  incr joined
+  if {[llength [$tie getITerms]] == 1} {
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $tie
+  }
+}
+
 global_connect
-utl::info FLW 902 "scan swap: $swapped flip-flops"
+utl::info FLW 902 "scan swap: $swapped flip-flops, $joined clock gates on scan_en"
