@@ -9,6 +9,8 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
 # the flow sees both corners at once, and sign-off one at a time
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 10
+# delay cells freed for the hold pass alone
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # finishing
 # the SRAM views have no layout, so the GDS keeps them as empty cells

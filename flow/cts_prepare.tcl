@@ -15,3 +15,5 @@ puts "cts: [llength $::sram_clock_pins] SRAM clock pins taken off the tree"
 # clock wires on M5
 # the platform estimates clock wires at 51 ohm/um, against 19 on M5
 set_wire_rc -clock -layer M5
+
+source $::env(FLOW_SCRIPTS)/clock_gate_detach.tcl

@@ -68,8 +68,8 @@ place: global-place
 	$(STAGE)
 
 # flow/backend.mk holds the settings from the clock tree on, so the stages before do not read it
-cts_inputs = flow/backend.mk flow/cts_prepare.tcl flow/cts_finish.tcl flow/sram_clocks.tcl flow/scan_enable.tcl \
-	constraints/func.sdc
+cts_inputs = flow/backend.mk flow/cts_prepare.tcl flow/clock_gate_detach.tcl flow/clock_gate_attach.tcl flow/cts_finish.tcl \
+	flow/sram_clocks.tcl flow/scan_enable.tcl constraints/func.sdc
 cts_results = $(addprefix $(FLOW_RESULTS)/,4_1_cts.odb 4_cts.odb 4_cts.sdc)
 cts_command = $(ORFS) clean_cts && $(ORFS) do-cts
 
