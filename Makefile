@@ -3,10 +3,11 @@ CONFIG := signoff/micromesh_bounds.toml
 PYTHON ?= python3
 CHECK_STAGE ?= global-place
 
-.PHONY: test check-model cases bench equiv equiv-selftest equiv-copies mutant-proofs mutant-proofs-selftest early
+.PHONY: test check-model cases bench equiv equiv-selftest equiv-copies mutant-proofs mutant-proofs-selftest stage-key-selftest early
 
 # continuous integration
-test: check-model bench equiv equiv-selftest power-split-selftest mutant-proofs global-place floorplan-check floorplan-check-selftest floorplan-selftest early
+test: check-model bench equiv equiv-selftest power-split-selftest stage-key-selftest mutant-proofs global-place floorplan-check \
+	floorplan-check-selftest floorplan-selftest early
 
 check-model:
 	$(PYTHON) model/test_model.py
@@ -51,6 +52,10 @@ mutant-proofs:
 
 mutant-proofs-selftest:
 	$(PYTHON) tests/proofs/prove.py --selftest
+
+# stage keys that ignore the write time of a GDS or SPEF input, fed samples and faulty keys that must be caught
+stage-key-selftest:
+	$(PYTHON) flow/stage.py --selftest
 
 early: $(CHECK_STAGE)
 	signoff run $(CONFIG) --early $(CHECK_ODB) --out build/signoff/ci_early

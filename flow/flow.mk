@@ -99,20 +99,44 @@ finish: route
 # ECO on the routed database, written as the eco variant
 # the variant adds the SLVT and RVT libraries, whose cells replace LVT ones in place
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/micromesh_bounds/eco
+ECO_LOGS := $(FLOW_WORK)/logs/asap7/micromesh_bounds/eco
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 10
 ECO_HOLD_SETUP_GUARD ?= 60
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco ASAP7_USE_VT="LVT SLVT RVT"
 
-eco_inputs = flow/eco.tcl flow/final_prepare.tcl
+# hold is judged as sign-off judges it, one corner and one mode per session, and the slow func session
+# repairs what any session found short; the other five sessions of a round run side by side on two
+# threads each, and the last round only judges
+ECO_HOLD_ROUNDS ?= 3
+ECO_HOLD_DIR := $(FLOW_WORK)/reports/asap7/micromesh_bounds/eco/hold
+ECO_SPEF_SS ?= $(FLOW_RESULTS)/6_final.spef
+ECO_SPEF_TT ?= $(FLOW_RESULTS)/6_final.spef
+ECO_SPEF_FF ?= $(FLOW_RESULTS)/6_final.spef
+eco_hold = mkdir -p $(ECO_HOLD_DIR)/$$round && ECO_CORNER=$(1) ECO_MODE=$(2) ECO_SDC=$(CURDIR)/constraints/$(2).sdc \
+	ECO_SPEF=$(ECO_SPEF_$(1)) ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_PLATFORM=$(FLOW_PLATFORM) ECO_LIBERTY=$(ECO_HOLD_DIR)/liberty \
+	ECO_HOLD_DIR=$(ECO_HOLD_DIR)/$$round ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_SETUP_GUARD=$(ECO_HOLD_SETUP_GUARD) ECO_HOLD_REPAIR=$(or $(3),0) \
+	$(OPENROAD) -no_init -threads $(or $(4),2) -exit $(CURDIR)/flow/eco_hold.tcl > $(ECO_LOGS)/6_0_hold_$${round}_$(1)_$(2).log 2>&1
+
+eco_inputs = flow/eco.tcl flow/eco_hold.tcl flow/eco_liberty.py flow/final_prepare.tcl constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
 eco_results = $(addprefix $(ECO_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.sdc 6_final.odb 6_final.def 6_final.v 6_final.spef \
-	6_final.gds) $(FLOW_WORK)/logs/asap7/micromesh_bounds/eco/6_report.log
+	6_final.gds) $(ECO_LOGS)/6_report.log
 # ORFS pipes the run through tee, so its exit status is lost and the database is the proof
 eco_command = mkdir -p $(ECO_RESULTS) && $(ECO_ORFS) clean_finish \
 	&& cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc \
 	&& $(ECO_ORFS) ECO_SOURCE=$(FLOW_RESULTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-		ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_SETUP_GUARD=$(ECO_HOLD_SETUP_GUARD) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run \
+		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run \
 	&& test -s $(ECO_RESULTS)/6_1_fill.odb \
+	&& rm -rf $(ECO_HOLD_DIR) \
+	&& $(PYTHON) flow/eco_liberty.py --platform $(FLOW_PLATFORM) --output $(ECO_HOLD_DIR)/liberty \
+	&& for round in $$(seq $(ECO_HOLD_ROUNDS)); do \
+		{ $(call eco_hold,FF,func) & $(call eco_hold,FF,shift) & $(call eco_hold,TT,func) & $(call eco_hold,TT,shift) & \
+		$(call eco_hold,SS,shift) & failed=0; for session in 1 2 3 4 5; do wait -n || failed=1; done; test $$failed = 0; } \
+		&& $(call eco_hold,SS,func,$$((round < $(ECO_HOLD_ROUNDS))),$(FLOW_CORES)) \
+		|| { tail -20 $(ECO_LOGS)/6_0_hold_$${round}_*.log; exit 1; }; \
+		grep -h "^eco: " $(ECO_LOGS)/6_0_hold_$${round}_*.log | grep -v "^eco: short"; \
+		test -s $(ECO_HOLD_DIR)/$$round/swapped.log || break; \
+	done \
 	&& $(ECO_ORFS) do-6_final.sdc do-6_report do-gds
 
 eco: finish

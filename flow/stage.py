@@ -1,10 +1,13 @@
 import argparse
 import hashlib
 import json
+import mmap
 import os
 import re
+import struct
 import subprocess
 import sys
+import tempfile
 import time
 from pathlib import Path
 
@@ -17,6 +20,75 @@ def digest_file(path):
         for chunk in iter(lambda: handle.read(1 << 20), b""):
             hasher.update(chunk)
     return hasher.hexdigest()
+
+
+# write times
+# a GDS BGNLIB or BGNSTR record holds twelve 16-bit date fields, and a SPEF header holds a *DATE line
+GDS_DATED = {0x0102, 0x0502}
+SPEF_HEADER = {b"*SPEF", b"*DESIGN", b"*DATE", b"*VENDOR", b"*PROGRAM", b"*VERSION", b"*DESIGN_FLOW", b"*DIVIDER",
+               b"*DELIMITER", b"*BUS_DELIMITER", b"*T_UNIT", b"*C_UNIT", b"*R_UNIT", b"*L_UNIT"}
+SPEF_DATE = re.compile(rb'^(\s*\*DATE\s+")[^"\r\n]*(")')
+
+
+def spans(data, start, end):
+    for position in range(start, end, 1 << 20):
+        yield data[position:min(position + (1 << 20), end)]
+
+
+def gds_chunks(data):
+    position = 0
+    start = 0
+    while position + 4 <= len(data):
+        length, kind = struct.unpack_from(">HH", data, position)
+        if length < 4 or position + length > len(data):
+            break
+        if kind in GDS_DATED:
+            yield from spans(data, start, position + 4)
+            yield bytes(length - 4)
+            start = position + length
+        position += length
+    yield from spans(data, start, len(data))
+
+
+def spef_chunks(data):
+    position = 0
+    while position < len(data):
+        end = data.find(b"\n", position)
+        end = len(data) if end < 0 else end + 1
+        line = data[position:end]
+        words = line.split()
+        if words and not words[0].startswith(b"//"):
+            if words[0] not in SPEF_HEADER:
+                break
+            if words[0] == b"*DATE":
+                yield data[:position]
+                yield SPEF_DATE.sub(rb"\1\2", line)
+                yield from spans(data, end, len(data))
+                return
+        position = end
+    yield from spans(data, 0, len(data))
+
+
+def digest_chunks(path, chunks):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        if os.fstat(handle.fileno()).st_size == 0:
+            return hasher.hexdigest()
+        with mmap.mmap(handle.fileno(), 0, access=mmap.ACCESS_READ) as data:
+            for chunk in chunks(data):
+                hasher.update(chunk)
+    return hasher.hexdigest()
+
+
+# a rewritten GDS or SPEF differs from the one before in its write time alone, so that time is left out of its key.
+# Files inside an input folder keep the plain digest, which leaves the synthesis key over the platform as it was.
+def digest_input(path):
+    suffix = Path(path).suffix.lower()
+    if suffix == ".gds":
+        return digest_chunks(path, gds_chunks)
+    if suffix == ".spef":
+        return digest_chunks(path, spef_chunks)
+    return digest_file(path)
 
 
 def digest_tree(path):
@@ -72,7 +144,7 @@ class Stage:
             if os.path.isdir(path):
                 inputs[self.portable(os.path.abspath(path)) + "/"] = digest_tree(path)
             elif os.path.isfile(path):
-                inputs[self.portable(os.path.abspath(path))] = digest_file(path)
+                inputs[self.portable(os.path.abspath(path))] = digest_input(path)
             else:
                 sys.exit(f"stage {self.name}: input {path} is missing")
         probes = {}
@@ -168,7 +240,155 @@ class Stage:
         return 0
 
 
+# self-test of the write-time normalisation
+def gds_record(kind, payload=b""):
+    return struct.pack(">HH", 4 + len(payload), kind) + payload
+
+
+def gds_sample(stamp):
+    dates = struct.pack(">12h", *stamp)
+    return b"".join([
+        gds_record(0x0002, struct.pack(">h", 600)),
+        gds_record(0x0102, dates),
+        gds_record(0x0206, b"micromesh_bounds"),
+        gds_record(0x0305, bytes.fromhex("3e4189374bc6a7f0 3944b82fa09b5a54")),
+        gds_record(0x0502, dates),
+        gds_record(0x0606, b"BUFx2_ASAP7_75t_R"),
+        gds_record(0x0800), gds_record(0x0D02, struct.pack(">h", 19)), gds_record(0x0E02, struct.pack(">h", 0)),
+        gds_record(0x1003, struct.pack(">10i", 0, 0, 270, 0, 270, 270, 0, 270, 0, 0)), gds_record(0x1100),
+        gds_record(0x0700),
+        gds_record(0x0502, dates),
+        gds_record(0x0606, b"micromesh_bounds"),
+        gds_record(0x0A00), gds_record(0x1206, b"BUFx2_ASAP7_75t_R"),
+        gds_record(0x1003, struct.pack(">2i", 1080, 2160)), gds_record(0x1100),
+        gds_record(0x0700),
+        gds_record(0x0400),
+    ]) + bytes(6)
+
+
+def spef_sample(stamp):
+    return (
+        "*SPEF \"ieee 1481-1999\"\n"
+        "*DESIGN \"micromesh_bounds\"\n"
+        f"*DATE \"{stamp}\"\n"
+        "*VENDOR \"The OpenROAD Project\"\n"
+        "*DIVIDER /\n"
+        "*T_UNIT 1 NS\n"
+        "\n"
+        "*NAME_MAP\n"
+        "*1 scan_in_9\n"
+        "\n"
+        "*D_NET *1 0.0021\n"
+        "*CONN\n"
+        "*I scan_in_buffer_9:Y O\n"
+        "*DATE \"not a header\"\n"
+        "*END\n"
+    ).encode()
+
+
+def date_spans(data, kind):
+    if kind == "gds":
+        found = []
+        position = 0
+        while position < len(data) - 6:
+            length, record = struct.unpack_from(">HH", data, position)
+            if length < 4:
+                break
+            if record in GDS_DATED:
+                found.extend(range(position + 4, position + length))
+            position += length
+        return set(found)
+    first = data.index(b"*DATE \"") + len(b"*DATE \"")
+    return set(range(first, data.index(b"\"", first)))
+
+
+def normalisation_faults(digest, kind):
+    build = gds_sample if kind == "gds" else spef_sample
+    stamps = ((2026, 12, 24, 19, 25, 20) * 2, (2027, 1, 2, 3, 4, 5, 2027, 1, 2, 3, 4, 6)) if kind == "gds" else \
+        ("19:25:20 Thursday December 24, 2026", "03:04:05 Saturday January 02, 2027")
+    base = build(stamps[0])
+    faults = []
+    with tempfile.TemporaryDirectory() as folder:
+        def key(data):
+            path = Path(folder, f"sample.{kind}")
+            path.write_bytes(data)
+            return digest(str(path))
+
+        reference = key(base)
+        if key(build(stamps[1])) != reference:
+            faults.append("a new write time changes the key")
+        dated = date_spans(base, kind)
+        for first in sorted(dated):
+            if first - 1 not in dated:
+                last = first
+                while last + 1 in dated:
+                    last += 1
+                header = 4 if kind == "gds" else len(b"*DATE \"")
+                if key(base[:first - header] + base[last + 1 + (0 if kind == "gds" else 2):]) == reference:
+                    faults.append(f"removing the dated record at {first - header} leaves the key as it was")
+        for position in range(len(base)):
+            changed = bytearray(base)
+            inside = position in dated
+            changed[position] = (ord("7") if base[position] != ord("7") else ord("8")) if inside else base[position] ^ 0x01
+            same = key(bytes(changed)) == reference
+            if inside and not same:
+                faults.append(f"a date byte at {position} changes the key")
+            if not inside and same:
+                faults.append(f"byte {position} is left out of the key")
+    return faults
+
+
+def selftest():
+    def raw(path):
+        return digest_file(path)
+
+    def whole_records(path):
+        data = Path(path).read_bytes()
+        kept, position = [], 0
+        while position + 4 <= len(data):
+            length, record = struct.unpack_from(">HH", data, position)
+            if length < 4:
+                break
+            if record not in GDS_DATED:
+                kept.append(data[position:position + length])
+            position += length
+        return hashlib.sha256(b"".join(kept) + data[position:]).hexdigest()
+
+    def library_only(path):
+        data = bytearray(Path(path).read_bytes())
+        data[8:32] = bytes(24)
+        return hashlib.sha256(data).hexdigest()
+
+    def date_lines(path):
+        return digest_text(re.sub(r'(?m)^\*DATE "[^"]*"', '*DATE ""', Path(path).read_text()))
+
+    def header_strings(path):
+        lines = Path(path).read_text().split("\n")
+        return digest_text("\n".join(re.sub(r'"[^"]*"', '""', line) if index < 6 else line
+                                     for index, line in enumerate(lines)))
+
+    def no_date_line(path):
+        return digest_text(re.sub(r'(?m)^\*DATE .*\n', "", Path(path).read_text(), count=1))
+
+    cases = [("gds", digest_input, True), ("spef", digest_input, True),
+             ("gds", raw, False), ("gds", whole_records, False), ("gds", library_only, False),
+             ("spef", raw, False), ("spef", date_lines, False), ("spef", header_strings, False),
+             ("spef", no_date_line, False)]
+    ok = True
+    for kind, digest, good in cases:
+        faults = normalisation_faults(digest, kind)
+        name = "the stage key" if good else f"a faulty key ({digest.__name__})"
+        passed = not faults if good else bool(faults)
+        ok &= passed
+        shown = "; ".join(faults[:2]) + (f" and {len(faults) - 2} more" if len(faults) > 2 else "")
+        print(f"{'pass' if passed else 'FAIL'}  {kind}: {name}: {shown or 'write time ignored, every other byte keyed'}")
+    print(f"stage key selftest: {'PASS' if ok else 'FAIL'}")
+    return 0 if ok else 1
+
+
 def main():
+    if sys.argv[1:] == ["--selftest"]:
+        sys.exit(selftest())
     parser = argparse.ArgumentParser()
     parser.add_argument("stage")
     parser.add_argument("--keys", required=True)

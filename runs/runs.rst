@@ -109,3 +109,11 @@ Runs
      - 0
      - 0 router markers, 0 beyond stock rules
      - 17,744 final
+   * - 13 ECO hold per corner
+     - ECO on the run 12 build (3 threads), sign-off not run
+     - +6.9 (SS, func, ECO session)
+     - 0
+     - +3.2 (FF, ECO session)
+     - no routing change
+     - not run
+     - 17,744 (swaps only)

@@ -133,7 +133,7 @@ Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`) and Python 3.
 
 | command | does |
 |---|---|
-| `make test` | the continuous-integration test: model self-test, the lock, design, bench, coverage and mutant checks, the equivalence checks against release 1.0 and their self-test, the mutant proofs, the flow through global placement, the floorplan check and `signoff run --early` on the globally placed database |
+| `make test` | the continuous-integration test: model self-test, the lock, design, bench, coverage and mutant checks, the equivalence checks against release 1.0 and their self-test, the mutant proofs, the stage-key self-test, the flow through global placement, the floorplan check and `signoff run --early` on the globally placed database |
 | `make signoff` | every stage from a clean checkout to GDS, the hand-off views, `signoff run` and the project's own checks (`RECORD=1` writes `runs/signoff.csv`) |
 | `make check-model` | the reference model's self-test |
 | `make bench` | `signoff run ... --only lock,design,bench,coverage,mutants` |
@@ -142,12 +142,13 @@ Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`) and Python 3.
 | `make mutant-proofs` | equivalence proofs of two mutants that the bench cannot catch (`tests/proofs`) |
 | `make mutant-proofs-selftest` | the same proofs fed a mutant that is not equivalent and a proof cut short, which must both fail |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages, into `build/flow`, each run again only when the content of its inputs changes |
-| `make eco` | repair on the routed database, into the `eco` variant |
+| `make eco` | setup repair on the routed database, then hold repair judged one corner and mode at a time, into the `eco` variant |
 | `make views` | GDS, LEF, netlists, SPEF, SDC and Liberty at SS, TT and FF in func and shift, and the output pin order, in `build/views`, then their checks (`make views-selftest` plants faults); each view reruns only when the content of its inputs changes |
 | `make own-checks` | four-state reset check, throughput, root latency, scan shift, SLVT share, M8 and M9 shapes, utilisation of the L |
 | `make own-checks-selftest` | the same scripts fed with faults that each must catch |
 | `make power-split`, `make power-split-selftest` | the sign-off power at SS by class, unit, clock gate and hold buffer, as list-tables and JSON in `build/power_split` (about 4 minutes), and the same split fed faults that it must catch |
 | `make power-estimate ESTIMATE_STAGE=4_cts` | the same split on `4_cts.odb` or `3_place.odb` with placement parasitics and the workload's activity on that netlist (about 8 minutes) |
+| `make stage-key-selftest` | the stage keys fed a GDS and a SPEF written again with a new time, which must key the same, and with one byte changed, which must not, and fed faulty keys that must be caught |
 | `make floorplan-check` | the globally placed design held to the floorplan, supply and scan targets |
 | `make floorplan-selftest` | the floorplan step's checks fed an abutted SRAM stack, an off-grid SRAM and a larger netlist |
 
