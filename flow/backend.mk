@@ -5,7 +5,11 @@ export FLOW_SCRIPTS = $(PROJECT_DIR)/flow
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/cts_prepare.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/cts_finish.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# leaves of about 20 registers on the smallest buffer that drives them (BUFx8), no dummy loads:
+# BUFx12 leaves of 13 registers and the 1,095 dummy loads took 11.4 of the tree's 14.4 mW
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -root_buf BUFx12_ASAP7_75t_L \
+	-buf_list {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+	-sink_clustering_size 20 -dont_use_dummy_load
 # the flow sees both corners at once, and sign-off one at a time
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 10
