@@ -262,14 +262,34 @@ buffer at the pin.
      - 948
 
 A full load therefore takes 948 shift cycles (9.48 us at 100 MHz). The chains
-are stitched by location after detailed placement, and no chain ends on the
-first stage of a synchroniser. The chain lengths are those of run 12.
+are stitched by location after detailed placement and ordered by clock leaf
+after the clock tree, and no chain ends on the first stage of a synchroniser.
+The chain lengths are those of run 12.
 The scan flip-flops (SDFHx1) have only an inverting output, so the data
 inverts at every stage, and the order and polarity of each chain are read
 from the netlist.
 
+Release 1.2 clocks 5,070 registers through clock gates at the leaves of the
+tree (ICGx2 and ICGx4, instance names ending in ``_leaf_N`` or in the number
+that synthesis gave the gate), beside the three gates of the RTL
+(``decode_gate``, ``arithmetic_gate``, ``output_gate``). Every gate has its SE
+pin on ``scan_en`` and none on ``test_mode``:
+
+- shift (``scan_en`` = 1): every gate is open, and every register shifts at
+  each ``clk`` or ``apb_clk`` edge;
+- capture (``test_mode`` = 1, ``scan_en`` = 0): each gate follows its enable,
+  which comes from scanned registers, so a capture cycle clocks a register
+  only where the loaded state enables it. An ATPG tool must model the gates
+  (integrated clock gates with a test enable) rather than treat them as
+  buffers;
+- func: each gate opens on its enable, and the gates of registers with a
+  synchronous reset also while the core reset is asserted.
+
+A gate's enable path ends at its ENA pin and is timed as a clock-gating check
+in every mode.
+
 In OpenSTA a clock gate whose SE pin is held at 1 passes no rising edge, so
-the registers behind the three clock gates would go untimed in shift. The
+the registers behind the clock gates would go untimed in shift. The
 hand-off shift SDC and the shift models therefore hold ``scan_en`` at 1 on
 the scan flip-flops' SE pins and leave the clock gates' SE pins free, which
 times every chain. The project's own shift constraints hold the port, and the
