@@ -117,3 +117,11 @@ Runs
      - no routing change
      - not run
      - 17,744 (swaps only)
+   * - 14 power recovery
+     - clock-tree stage (4 threads), estimates only
+     - +9.6 (both corners, flow session)
+     - 0
+     - +15.0 (flow session, 15 ps margin)
+     - not routed
+     - not run
+     - 120,989 cells at synthesis
