@@ -124,4 +124,4 @@ Runs
      - +15.0 (flow session, 15 ps margin)
      - not routed
      - not run
-     - 120,989 cells at synthesis
+     - 27,098 at synthesis, macros included
