@@ -159,6 +159,6 @@ floorplan-check-selftest: $(CHECK_STAGE)
 clean-flow:
 	rm -rf $(FLOW_WORK)
 
-# the floorplan step's own checks fed an abutted stack, an off-grid SRAM and a larger netlist
+# the floorplan step's own checks fed an abutted stack, an off-grid SRAM, a larger and a smaller netlist
 floorplan-selftest: synth
-	$(OPENROAD) -python -exit flow/floorplan.py --odb $(SYNTH_ODB) --output $(FLOW_WORK)/floorplan_selftest --selftest
+	$(OPENROAD) -python -exit flow/floorplan_selftest.py --odb $(SYNTH_ODB)
