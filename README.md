@@ -133,7 +133,7 @@ Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`) and Python 3.
 
 | command | does |
 |---|---|
-| `make test` | the continuous-integration test: model self-test, the lock, design, bench, coverage and mutant checks, the equivalence checks against release 1.0 and their self-test, the mutant proofs, the stage-key self-test, the flow through global placement, the floorplan check and `signoff run --early` on the globally placed database |
+| `make test` | the continuous-integration test: model self-test, the lock, design, bench, coverage and mutant checks, the equivalence checks against release 1.0 and their self-test, the mutant proofs, the power-split and stage-key self-tests, the flow through global placement, the floorplan check and `signoff run --early` on the globally placed database |
 | `make signoff` | every stage from a clean checkout to GDS, the hand-off views, `signoff run` and the project's own checks (`RECORD=1` writes `runs/signoff.csv`) |
 | `make check-model` | the reference model's self-test |
 | `make bench` | `signoff run ... --only lock,design,bench,coverage,mutants` |
@@ -150,7 +150,7 @@ Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`) and Python 3.
 | `make power-estimate ESTIMATE_STAGE=4_cts` | the same split on `4_cts.odb` or `3_place.odb` with placement parasitics and the workload's activity on that netlist (about 8 minutes) |
 | `make stage-key-selftest` | the stage keys fed a GDS and a SPEF written again with a new time, which must key the same, and with one byte changed, which must not, and fed faulty keys that must be caught |
 | `make floorplan-check` | the globally placed design held to the floorplan, supply and scan targets |
-| `make floorplan-selftest` | the floorplan step's checks fed an abutted SRAM stack, an off-grid SRAM and a larger netlist |
+| `make floorplan-selftest` | the floorplan step's checks fed an abutted SRAM stack, an off-grid SRAM, a netlist a fifth larger and one a tenth smaller |
 
 `scripts/unit_table.py` and `scripts/unit_slack.py` give cells and placed
 slack per unit, `scripts/feed_points.py` writes the feed points of the
