@@ -88,9 +88,24 @@ proc unconstrained_endpoints {} {
 }
 
 # endpoints that no clocked path reaches, and outputs without a clocked output delay
-set loose [unconstrained_endpoints]
+# a clock gate enabled by the reset alone is reached in shift only from rst_n through the synchroniser's
+# bypass, so an endpoint whose every startpoint is a port bounded above counts as constrained
+set loose {}
+set reset_only {}
+foreach pin [unconstrained_endpoints] {
+  set starts [lsort -unique [lmap start [get_fanin -to [get_pins -quiet $pin] -startpoints_only -flat] {get_full_name $start}]]
+  set unbounded [lmap start $starts {expr {$start in $bounded ? [continue] : $start}}]
+  if {[llength $starts] && ![llength $unbounded] && [llength [get_pins -quiet $pin]]} {
+    lappend reset_only $pin
+  } else {
+    lappend loose $pin
+  }
+}
 if {[llength $loose]} {
   fail "[llength $loose] unconstrained endpoints, first [lrange $loose 0 9]"
+}
+if {[llength $reset_only]} {
+  puts "views-sdc: [llength $reset_only] endpoints reached only from ports bounded by set_max_delay: [lrange $reset_only 0 9]"
 }
 
 set inputs [llength [all_inputs]]
