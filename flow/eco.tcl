@@ -58,5 +58,41 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 
+# slew repair by threshold voltage
+# a BUFx10 with 100 loads in the scheduler reached 322 ps at FF in sign-off against the 320 ps limit of
+# the Liberty, so the LVT driver of every net of 16 or more loads with a load pin over the ECO's slew
+# limit becomes its SLVT twin, which drives harder on the same footprint
+set faster 0
+foreach net [get_nets -hierarchical *] {
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  if {[llength $loads] < 16} {
+    continue
+  }
+  set worst 0
+  foreach load $loads {
+    foreach transition {slew_max_rise slew_max_fall} {
+      set slew [get_property $load $transition]
+      if {$slew ne "INF" && $slew > $worst} {
+        set worst $slew
+      }
+    }
+  }
+  if {$worst <= $::env(ECO_SLEW_LIMIT)} {
+    continue
+  }
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    continue
+  }
+  set inst [get_cells -of_objects $driver]
+  set cell [get_property $inst ref_name]
+  if {[regsub {_ASAP7_75t_L$} $cell {_ASAP7_75t_SL} twin] && [llength [get_lib_cells -quiet */$twin]]} {
+    replace_cell $inst [lindex [get_lib_cells */$twin] 0]
+    puts [format "eco: slew %.1f ps on %s, %s %s to SLVT" $worst [get_full_name $net] [get_full_name $inst] $cell]
+    incr faster
+  }
+}
+puts "eco: $faster drivers swapped to SLVT for slew"
+
 write_db $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

@@ -103,6 +103,8 @@ ECO_LOGS := $(FLOW_WORK)/logs/asap7/micromesh_bounds/eco
 ECO_SETUP_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 10
 ECO_HOLD_SETUP_GUARD ?= 60
+# nine tenths of the Liberty's 320 ps, since the ECO reads one extraction into both corners
+ECO_SLEW_LIMIT ?= 288
 ECO_ORFS = $(ORFS) FLOW_VARIANT=eco ASAP7_USE_VT="LVT SLVT RVT"
 
 # hold is judged as sign-off judges it, one corner and one mode per session, and the slow func session
@@ -125,7 +127,7 @@ eco_results = $(addprefix $(ECO_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.sdc 
 eco_command = mkdir -p $(ECO_RESULTS) && $(ECO_ORFS) clean_finish \
 	&& cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc \
 	&& $(ECO_ORFS) ECO_SOURCE=$(FLOW_RESULTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-		RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run \
+		ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run \
 	&& test -s $(ECO_RESULTS)/6_1_fill.odb \
 	&& rm -rf $(ECO_HOLD_DIR) \
 	&& $(PYTHON) flow/eco_liberty.py --platform $(FLOW_PLATFORM) --output $(ECO_HOLD_DIR)/liberty \
