@@ -307,26 +307,26 @@ IR-drop figure, so the supply connections must land on each of them.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run 12, SS, workload)
+   * - figure (run 15, SS, workload)
      - one instance
      - twelve instances
    * - total power
-     - 64.5 mW
-     - 774 mW
+     - 54.0 mW
+     - 648 mW
    * - of which SRAMs (as the specification estimates them)
      - 17.6 mW
      - 212 mW
    * - of which leakage
-     - 1.4 mW
-     - 17 mW
+     - 1.3 mW
+     - 16 mW
    * - static drop from ideal feed points, VDD / VSS
-     - 2.42% / 2.39% (15.2 mV / 15.1 mV)
+     - 2.15% / 2.04% (13.6 mV / 12.9 mV)
      -
 
 The limit of 3% of 0.63 V is shared between the levels, since their drops
-add. The block uses 2.42% of it with ideal sources at its feed points, so the
-chip's grid and bumps may drop at most 0.58% (3.7 mV) at each feed point.
-The worst points lie in the middle of the L (x = 150 to 180 um, y = 84 to
+add. The block uses 2.15% of it with ideal sources at its feed points, so the
+chip's grid and bumps may drop at most 0.85% (5.4 mV) at each feed point.
+In run 12 the worst points lay in the middle of the L (x = 150 to 180 um, y = 84 to
 93 um), at the arithmetic clock's buffers under the densest logic.
 
 Estimates

@@ -125,3 +125,11 @@ Runs
      - not routed
      - not run
      - 27,098 at synthesis, macros included
+   * - 15 sign-off and 1.2
+     - sign-off (10 threads)
+     - +11.6 (SS, func)
+     - 0
+     - +8.9 (FF)
+     - 0
+     - 0 router markers, 0 beyond stock rules
+     - 16,564 final

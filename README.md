@@ -8,119 +8,123 @@ and sends a conservative FP32 box for each node on a 256-bit stream to the box
 compressor in its notch. It is one flat block with ten SRAMs on the ASAP7 PDK,
 with the routing stack cut to M1 to M7, at 1.1 GHz.
 
-![routed layout, run 12: routing layers M2 to M7](runs/img/route_run12_small.png)
+![routed layout, run 15: routing layers M2 to M7](runs/img/route_run15_small.png)
 
-Release 1.1 is signed off. Run 12 rebuilt the layout from a clean checkout
-(synthesis to global placement from commit `21af563`, skipped on their content
-keys when the clone moved to `2d03daf`; placement to sign-off from
-`2d03daf`) and gave:
+Release 1.2 cuts the block's power at unchanged function, rate and outline.
+Run 15 built it from a clean checkout of commit `e0d640a` (synthesis to
+detailed routing), and the ECO stage and the hand-off views were run again
+after `4c5d205` and `1dd9cfd` (a slew swap in the ECO, two fixes of own
+checks). The sign-off command gave:
 
     SIGNOFF PASS micromesh_bounds: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-`signoff run signoff/micromesh_bounds.toml --release` on the same build, which
-also compares the main figures with the `runs/signoff.csv` just written, gave:
+Release 1.1 stays buildable from commit `1d213f2` (run 12), and release 1.0
+from `c47e151` (run 09).
 
-    SIGNOFF PASS micromesh_bounds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+## Release 1.1 to 1.2
 
-No file that builds the layout or the views changed after `2d03daf`. Release
-1.0 is commit `c47e151` (run 09).
+The RTL is release 1.1's (frozen at `bdf12da`). Synthesis now gives every bank
+of eight or more registers with a shared enable its own clock gate, the gates
+return at the leaves of the clock tree, the tree has smaller leaf buffers and
+no dummy loads, the scan chains are walked leaf by leaf after the tree, and
+hold repair may use the HB delay cells. Run 14 records how each part was
+judged. Power at SS on the bench workload, from `make power-split` on each
+release's sign-off report:
 
-## Release 1.0 to 1.1
-
-Release 1.1 is a smaller netlist at unchanged function and rate, in an outline
-derived from it by the rule of release 1.0 (an L with a 1.6 : 1 bounding box,
-the northeast notch 40 % of the width by 45 % of the height, 52 % utilisation
-at the floorplan step). Every output bit and cycle at the ports is unchanged:
-the locked testbench passes, and `make equiv` compares each changed unit with
-its 1.0 source. Release 1.0 stays buildable from commit `c47e151`, which holds
-its RTL, flow and records (run 09).
-
-| figure | release 1.0 (run 09) | release 1.1 (run 12) |
+| class (mW) | release 1.1 (run 12) | release 1.2 (run 15) |
 |---|---|---|
-| cells after synthesis | 137,268 | 132,115 |
-| cells without buffers and ties (size check) | 126,452 | 121,867 |
-| flip-flops | 15,099 | 14,337 |
-| standard-cell area at synthesis | 16,573 um2 | 16,013 um2 |
-| cells placed, standard-cell area final | 140,995, 18,092 um2 | 137,884, 17,744 um2 |
-| die (bounding box) | 334.368 x 210.600 um, 70,418 um2 | 330.912 x 208.440 um, 68,975 um2 |
-| power at SS, workload | 65.7 mW | 64.5 mW |
-| setup WNS func SS / TT / FF | +12.9 / +190.5 / +269.0 ps | +13.7 / +191.1 / +254.2 ps |
-| hold WNS func SS / TT / FF | +20.8 / +14.9 / +0.5 ps | +2.6 / +6.6 / +2.4 ps |
-| setup WNS shift SS / TT / FF | +7,443 / +7,601 / +7,685 ps | +7,457 / +7,602 / +7,665 ps |
-| static IR drop VDD / VSS | 2.46 % / 2.38 % | 2.42 % / 2.39 % |
+| clock tree | 12.80 | 6.84 |
+| clock gates | 0.00 | 0.79 |
+| register clock pins | 13.52 | 9.08 |
+| register data | 2.56 | 2.64 |
+| combinational, without hold buffers | 16.11 | 15.60 |
+| hold buffers | 0.40 | 0.13 |
+| leakage | 1.45 | 1.32 |
+| SRAMs (as the specification estimates them) | 17.63 | 17.63 |
+| total | 64.47 | 54.02 |
 
-The aim for 1.1 was at most 100,000 cells without buffers and ties and 25 %
-less standard-cell area at synthesis (12,430 um2). It is missed: the gain is
-3.6 % in cells without buffers and ties, 3.4 % in area at synthesis and 1.9 % in final cell area, and the die is 2.0 % smaller. Run 10 records
-the three attempts. Area-only mapping of the whole netlist reached 107,037
-cells and 13,252 um2, and with prefix carry networks and the 1.1 RTL 101,559
-cells and 12,719 um2, but both missed setup by 0.7 to 1 ns at placement. The
-lanes, the corner generator's adders and the offset unit hold about 60 % of
-the area and meet 909 ps only with the speed mapping, and port-exact
-behaviour leaves little to share. The own row `cell_count` in
-`signoff/pending` carries the figure.
+| figure | release 1.1 (run 12) | release 1.2 (run 15) |
+|---|---|---|
+| cells after synthesis | 132,115 | 120,979 |
+| cells without buffers and ties (size check) | 121,867 | 112,215 |
+| flip-flops | 14,337 | 14,337 |
+| clock gates | 3 | 3 of the RTL and 1,031 leaf gates (90 gates of synthesis) |
+| registers behind a gate | 11,796 of 14,278 | 13,191 of 14,278 (5,070 behind the leaf gates) |
+| hold buffers | 7,731 by the flow logs (7,491 at the tree, 240 at global routing) | 1,714 by the flow logs (1,554 and 160); 3,322 cells named hold in the database |
+| clock-tree cells | 1,463 BUFx12 and 1,095 dummy loads | BUFx12 above the leaves, BUFx8 leaves of about 20 registers, no dummy loads |
+| cells placed, standard-cell area final | 137,884, 17,744 um2 | 122,529, 16,564 um2 |
+| setup WNS func SS / TT / FF | +13.7 / +191.1 / +254.2 ps | +11.6 / +203.5 / +266.0 ps |
+| hold WNS SS / TT / FF | +2.6 / +6.6 / +2.4 ps | +21.1 / +14.9 / +8.9 ps |
+| clock latency at SS, skew, port registers from the mean | 346 ps, 43.8 ps, 15.5 ps | 326 ps, 99.7 ps, 39.1 ps |
+| register clock-pin slew at TT | 19.9 ps | 38.0 ps |
+| static IR drop VDD / VSS | 2.42 % / 2.39 % | 2.15 % / 2.04 % |
+
+The aim was at most 58.0 mW and at most half of release 1.1's hold buffers.
+Both are met. The clock skew and the port registers' distance from the mean
+arrival grew, since a gated register is clocked one gate delay after the free
+registers on its leaf.
 
 ## Targets
 
-Figures are from run 12 unless another source is named (records in `runs/`).
+Figures are from run 15 unless another source is named (records in `runs/`).
 
 | target | required | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 12 |
-| setup WNS, func, SS / TT / FF | >= 0 | +13.7 / +191.1 / +254.2 ps | run 12 |
-| hold WNS, func, SS / TT / FF | >= 0 | +2.6 / +6.6 / +2.4 ps (at scan inputs) | run 12 |
-| setup WNS, shift, SS / TT / FF | >= 0 | +7,457 / +7,602 / +7,665 ps; hold as func | run 12 |
-| port registers from the mean clock arrival | <= 45.5 ps | 15.5 ps (SS) | run 12 |
-| register clock-pin slew at TT | <= 60 ps | 19.9 ps | run 12 |
-| clock latency and skew at SS | reported | 346 ps mean, 43.8 ps skew | run 12 |
-| static IR drop per rail, ideal feed points | <= 3 % | VDD 2.42 %, VSS 2.39 % (SRAM powers estimated) | run 12 |
-| router markers, DRC beyond stock rules | 0 | 0, 0 | run 12 |
-| routing overflow | 0 | 0 at global routing | run 12 |
-| slew, capacitance, port buffers | within limits | pass (worst slew 298 ps of 320) | run 12 |
-| die area | <= 70,500 um2 | 68,975 um2 (330.912 x 208.440 um, fixed outline) | run 12 |
-| cells | about 50,000 (ceiling 100,000; synthesis may hold 150,000) | 132,115 after synthesis (121,867 without buffers and ties), 137,884 final | run 12 |
-| utilisation of the L | 52 % planned, 50 to 54 % at the floorplan | 52.0 % of cells and macros from the netlist; 55.5 % final with taps | run 12, `scripts/l_utilisation.py` |
-| shapes on M8, M9 and their vias | 0 | 0 | run 12, `scripts/gds_layers.py` |
-| SLVT share | <= 32 % | 0.05 % (the ECO swapped 65 cells to SLVT and 13 to RVT) | run 12, `scripts/slvt_share.py` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 15 |
+| setup WNS, func, SS / TT / FF | >= 0 | +11.6 / +203.5 / +266.0 ps | run 15 |
+| hold WNS, func, SS / TT / FF | >= 0 | +21.1 / +14.9 / +8.9 ps | run 15 |
+| setup WNS, shift, SS / TT / FF | >= 0 | +7,463 / +7,615 / +7,683 ps; hold as func | run 15 |
+| port registers from the mean clock arrival | <= 45.5 ps | 39.1 ps (SS) | run 15 |
+| register clock-pin slew at TT | <= 60 ps | 38.0 ps | run 15 |
+| clock latency and skew at SS | reported | 326 ps mean, 99.7 ps skew | run 15 |
+| static IR drop per rail, ideal feed points | <= 3 % | VDD 2.15 %, VSS 2.04 % (SRAM powers estimated) | run 15 |
+| router markers, DRC beyond stock rules | 0 | 0, 0 | run 15 |
+| routing overflow | 0 | 0 at global routing | run 15 |
+| slew, capacitance, port buffers | within limits | pass (after the ECO's slew swap) | run 15 |
+| die area | <= 69,000 um2 | 68,975 um2 (330.912 x 208.440 um, fixed outline) | run 15 |
+| cells | about 50,000 (ceiling 100,000; synthesis may hold 150,000) | 120,979 after synthesis (112,215 without buffers and ties), 122,529 final | run 15 |
+| utilisation of the L | 52 % planned, 50 to 54 % at the floorplan | 50.1 % at the floorplan; 53.3 % final with taps | run 15, `scripts/l_utilisation.py` |
+| shapes on M8, M9 and their vias | 0 | 0 | run 15, `scripts/gds_layers.py` |
+| SLVT share | <= 32 % | 0.06 % | run 15, `scripts/slvt_share.py` |
 | triangle_cycles x lanes | <= 1,536 | 510 x 3 = 1,530 | testbench `workload`, `scripts/throughput.py` |
 | root box after the last input beat | <= 44 cycles | 36 | `scripts/root_latency.py` |
 | latency through an idle block | 39 + 6 N cycles, exactly | met for 16 triangles of levels 0 to 5 | testbench `latency` |
-| scan chains shift | all 16 | all 16 (52 registers on `apb_clk`, 947 or 948 on `clk`) | run 12, `scripts/scan_shift.py` |
-| control outputs known after reset (four-state) | all | all | run 12, `scripts/xcheck.py` |
-| mutants caught | 85 % of 30, 70 % of 20 control | 28 of 30, 20 of 20; the other two proven equivalent under stated assumptions | run 12, `make mutant-proofs` |
-| line and branch coverage | 90 % | 99.6 %, 97.7 % | run 12 |
-| power at SS on the workload | reported | 64.5 mW, SRAMs 17.6 mW as estimated | run 12 |
-| continuous integration | about 20 min | 1,372 s on a clean clone at four cores, beside a ten-thread flow run | dry run of `21af563` |
+| scan chains shift | all 16, gated registers in the chains | all 16 (52 registers on `apb_clk`, 947 or 948 on `clk`) | run 15, `scripts/scan_shift.py` |
+| control outputs known after reset (four-state) | all | all | run 15, `scripts/xcheck.py` |
+| mutants caught | 85 % of 30, 70 % of 20 control | 28 of 30, 20 of 20; the other two proven equivalent under stated assumptions | run 15, `make mutant-proofs` |
+| line and branch coverage | 90 % | 99.6 %, 97.7 % | run 15 |
+| power at SS on the workload | at most 58.0 mW (10 % below 1.1) | 54.0 mW, SRAMs 17.6 mW as estimated | run 15 |
+| continuous integration | about 20 min | 1,457 s on a clean clone at four cores, beside a ten-thread flow run | dry run of `f975df5` |
 
 ## Status
 
-RTL of release 1.1 is frozen at commit `bdf12da`. The outline is fixed in
-`flow/floorplan.py` and the floorplan step fails on a netlist that leaves the
-50 to 54 % band.
+The RTL is release 1.1's, frozen at commit `bdf12da`; release 1.2 changes
+synthesis, the clock tree, hold repair and the ECO only. The outline is fixed
+in `flow/floorplan.py`, and the floorplan step fails on a netlist that leaves
+the 50 to 54 % band (release 1.2 fills 50.1 %).
 
-Closed for 1.1: setup at SS at its cause (the skid buffer's count is copied
-per 32-bit slice), hold at SRAM inputs (the ECO's hold step walks back from
-SRAM data, address and enable pins too), the views step reruns on content,
-the timing models carry no driving cell on the clock ports, and every
-`scan_in` port drives its chain through a buffer (run 11 missed hold at two
-scan inputs without one).
+Closed for 1.2: power (54.0 mW against 58.0 mW), hold buffers (1,714 by the
+flow logs), hold at the scan inputs (the ECO's hold step judges one corner and
+mode per session, as sign-off does), and the views step keys the GDS and SPEF
+without their write times.
 
 Open items:
 
-- `cell_count` (own row in `signoff/pending`): 132,115 cells after synthesis (121,867
-  without buffers and ties) against the planned 50,000 and the 1.1 aim of
-  100,000; the locked ceiling is met.
-- Margins that hold but are thin: hold +2.4 ps at FF and +2.6 ps at SS at
-  the scan inputs, setup at SS +13.7 ps in the corner generator, drop 2.42 %
-  of 3 %.
+- `cell_count` (own row in `signoff/pending`): 120,979 cells after synthesis
+  (112,215 without buffers and ties) against the planned 50,000 and the 1.1
+  aim of 100,000; the locked ceiling is met.
+- Thinner clock margins: port registers 39.1 ps from the mean arrival (limit
+  45.5 ps), clock skew 99.7 ps and clock slew 38.0 ps at TT (limit 60 ps),
+  since gated registers are clocked one gate delay after the free ones.
+- The split counts 3,322 cells named `hold<N>` where the flow logs report
+  1,714 inserted hold buffers; the gap was not looked into.
 - The mutants check still lists two survivors, which `make mutant-proofs`
   proves equivalent under assumptions that are stated and not proven at the
   top level.
-- Repair adds about 8,000 hold buffers on the scan links and the tree about
-  1,150 dummy loads (run 10). Hold-delay cells and a tree without dummy
-  loads were not tried.
-- The views rerun whenever the GDS or SPEF is written again, since both hold
-  the time they were written.
+- `flow/floorplan.py --selftest` keeps a band test that the 1.2 netlist no
+  longer fails; `make floorplan-selftest` runs `flow/floorplan_selftest.py`
+  instead, and the old test stays until the file changes for a floorplan
+  reason, since it keys the floorplan stage.
 - The kit's technology LEF has its OVERLAP layer commented out, so the top
   level must enable it to read the L of the abstract.
 
