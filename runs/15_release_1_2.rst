@@ -34,7 +34,14 @@ ECO stage and the views ran again, and the sign-off command gave::
 
    SIGNOFF PASS micromesh_bounds: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-``--record`` wrote ``runs/signoff.csv`` again. Eight of its 17 figures moved
+``signoff run ... --release`` on the same build gave::
+
+   SIGNOFF PASS micromesh_bounds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the record check at 19 of 19 against the ``runs/signoff.csv`` that the
+passing run had just written. A first try of it, started beside that run and
+the views, was killed after five minutes when the machine ran short of memory,
+and was started again alone. ``--record`` wrote ``runs/signoff.csv`` again. Eight of its 17 figures moved
 from release 1.1 (cell area, excepted and timed endpoints, hold and setup
 slack, power, cells after synthesis, wire length).
 
@@ -141,5 +148,5 @@ Not checked
 
 The SRAM views are typical only, so the SRAM powers and the timing of their
 paths stay estimates. The mutants check still lists the same two survivors.
-The first sign-off pass and the release run read the same database as the
-passing run except for the two ECO swaps.
+The first sign-off pass read the same database as the passing run except for
+the two ECO swaps.

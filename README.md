@@ -18,6 +18,11 @@ checks). The sign-off command gave:
 
     SIGNOFF PASS micromesh_bounds: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+`signoff run signoff/micromesh_bounds.toml --release` on the same build, which
+also compares the main figures with the `runs/signoff.csv` just written, gave:
+
+    SIGNOFF PASS micromesh_bounds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Release 1.1 stays buildable from commit `1d213f2` (run 12), and release 1.0
 from `c47e151` (run 09).
 
