@@ -180,7 +180,7 @@ port would be counted into every arc, and the top level would then read hold
 at the block too optimistically. ``rst_n`` and ``apb_rst_n`` keep only their
 recovery arcs, since their hold checks are false paths and their
 ``set_max_delay`` bounds are not part of a model. Unread inputs
-(``apb_penable``, ``apb_paddr[1:0]``, ``apb_pwdata[7:2]`` and ``[31:9]``), the
+(``apb_penable``, ``apb_paddr[1:0]``, ``apb_pwdata[7:2]``, ``[15:9]`` and ``[31:17]``), the
 constant outputs ``out_data[255:236]``, and ``test_mode`` and ``scan_en`` in
 func have no arcs. Only ``out_ready`` reaches SRAM pins (the chip enables of
 the output-side SRAMs), so its arcs may rest on the SRAMs' typical-only timing

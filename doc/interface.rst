@@ -181,16 +181,36 @@ address that is not listed, and a write to a read-only register, completes with
      - [31:0] groups sent since the end of the core reset
    * - 0x010
      - ``ERRORS``
-     - read
+     - read, write one to clear
      - core
-     - [15:0] malformed triangles, [31:16] dropped beats, both saturating
+     - [15:0] malformed triangles, [31:16] dropped beats, both saturating.
+       A write with bit 0 set clears the malformed count, and one with bit 16
+       set clears the dropped count
 
 ``CAPABILITY`` and a ``MODE`` read complete in the first access cycle. ``MODE``
-reads the APB copy. A ``MODE`` write and a read of a core-domain status register
-wait for the handshake with the core (about three ``clk`` cycles and three
-``apb_clk`` cycles). While the core is in reset, or its reset has not yet been
-seen to end, such an access completes in its first access cycle with
-``apb_pslverr`` high and no effect.
+reads the APB copy. A ``MODE`` write, an ``ERRORS`` write and a read of a
+core-domain status register wait for the handshake with the core (about three
+``clk`` cycles and three ``apb_clk`` cycles). While the core is in reset, or its
+reset has not yet been seen to end, such an access completes in its first
+access cycle with ``apb_pslverr`` high and no effect.
+
+Every exchange with the core carries the APB copy of ``MODE`` and two clear
+bits. A ``MODE`` write sends its write data as the new ``MODE``. Every other
+exchange, an ``ERRORS`` write included, sends the current copy, so only a
+``MODE`` write changes ``MODE``. The clear bits are bits 0 and 16 of an
+``ERRORS`` write and zero in every other exchange (status reads, ``MODE``
+writes and the resend of ``MODE`` after a core reset).
+
+An ``ERRORS`` write clears a count at the ``clk`` edge after the one at which
+the core takes the request (the clearing edge), and the write completes on APB
+after that. A clear of a saturated count clears it. A malformed triangle or a
+dropped beat reaches its count at the edge after the one at which the input
+unit takes the beat that shows it from its skid buffer. Every count of a beat
+taken at or before the edge at which the core takes the request is cleared,
+also when it reaches the count at the clearing edge. Every count of a later
+beat starts from zero. A read of ``ERRORS`` that starts after the write has
+completed returns those later counts, which are zero while no fault has
+arrived.
 
 Where requests meet
 ===================
@@ -225,6 +245,26 @@ Where requests meet
    * - status counters
      - count in the core, copy for a status read in the same cycle
      - the copy holds the value before that cycle's count
+   * - ``ERRORS`` count
+     - clear, count of a beat taken at the edge at which the core takes the
+       request (up to two malformed triangles when one record beat ends one
+       triangle and starts the next)
+     - the clear wins; the count lands at the clearing edge and is cleared
+       with the rest
+   * - ``ERRORS`` count
+     - clear, count of a beat taken at the clearing edge
+     - the beat counts after the clear, which leaves 1 (or 2 for two
+       malformed triangles)
+   * - ``ERRORS`` count
+     - clear, count saturated at 0xFFFF
+     - the count clears
+   * - ``MODE`` on APB
+     - ``ERRORS`` write with any data
+     - ``MODE`` is unchanged; the exchange sends the current ``MODE``
+   * - ``ERRORS`` write
+     - APB write, core reset
+     - the reset wins; the write completes with ``apb_pslverr`` high, and the
+       reset clears both counts
    * - output beat
      - ``out_ready`` with ``rst_n`` falling
      - ``out_valid`` falls with the reset; a beat is either taken before the

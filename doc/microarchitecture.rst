@@ -46,8 +46,8 @@ Units
      - hierarchy box buffer (ping-pong), base-triangle table, drain in output
        order, registers at the ``out_*`` pins
    * - ``core_regs``
-     - core side of the APB handshakes: the core's ``MODE`` copy and the held
-       status
+     - core side of the APB handshakes: the core's ``MODE`` copy, the held
+       status and the registered ``ERRORS`` clears
    * - ``apb_regs``
      - APB slave, ``CAPABILITY`` and ``MODE``, the APB side of the handshakes,
        in the ``apb_clk`` domain

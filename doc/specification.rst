@@ -466,7 +466,11 @@ beat with ``in_last`` high is dropped and ends the triangle. A record beat ends
 the triangle and is taken as the first beat of the next record. A block beat
 that arrives while no triangle is open is dropped and counted. ``in_ready``
 stays high while beats are dropped. The counts of malformed triangles and of
-dropped beats are in the ``ERRORS`` register.
+dropped beats are in the ``ERRORS`` register. Both saturate at 0xFFFF. A core
+reset clears both, and an ``ERRORS`` write clears the one whose bit is set
+(bit 0 for malformed triangles, bit 16 for dropped beats), so that a driver can
+restart a count without a reset. The cycles at which a clear meets a count are
+given in :doc:`interface`.
 
 A record beat that directly follows the first beat of a record is taken as its
 second beat, also when the first beat showed a fault. A record beat with
@@ -651,8 +655,9 @@ A core reset alone clears every triangle in flight, both queues, the banks and
 the counters. Outputs in flight are lost; nothing that was accepted before the
 reset is sent after it. The APB side sees the core reset through a synchronised
 flag that is set at once. While the flag is set, an access to a core-domain
-register (``MODE`` write, ``STATUS``, ``TRIANGLES``, ``ERRORS``) completes in its
-first access cycle with ``apb_pslverr`` high and no effect, and a request in
+register (a write of ``MODE`` or ``ERRORS``, a read of ``STATUS``,
+``TRIANGLES`` or ``ERRORS``) completes in its first access cycle with
+``apb_pslverr`` high and no effect, and a request in
 flight is ended the same way. When the flag falls, the APB side sends ``MODE``
 to the core again. The core keeps ``in_ready`` low until ``MODE`` has arrived.
 A core reset never changes the value that ``MODE`` reads back.
@@ -674,6 +679,11 @@ accepted earlier use the old one.
 
 ``MODE.HOLD`` keeps ``in_ready`` low between triangles, so that software can
 stop the input at a triangle boundary and wait for ``STATUS.IDLE``.
+
+An ``ERRORS`` write takes the same handshake. The APB side holds the write's two
+clear bits with the request, beside the current ``MODE``, and the core clears
+the counts when it takes the request. Only a ``MODE`` write changes ``MODE``,
+and no other exchange carries a clear.
 
 Status crosses the same way: a read of a core-domain register sends a request,
 the core copies the value into held registers and acknowledges, and the APB side
