@@ -62,6 +62,7 @@ early: $(CHECK_STAGE)
 
 -include flow/flow.mk
 include flow/views.mk
+include eco/eco.mk
 
 # own checks on the final layout, which is the eco variant
 FINAL_RESULTS ?= $(ECO_RESULTS)
