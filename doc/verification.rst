@@ -19,6 +19,11 @@ bias 1.0, midpoints of adjacent floats, negative scale, a negative bias with
 inexact midpoint directions), overflow to infinity, results near ``2^-126``,
 subnormal FP16 directions, 4,000 random nodes and 40 random streams.
 
+The model also gives the effect of an ``ERRORS`` clear taken at a point in the
+beat stream, and the exchanges that the APB registers send to the core, in
+which only a ``MODE`` write changes ``MODE`` and only an ``ERRORS`` write
+carries clear bits.
+
 Testbench
 =========
 
@@ -72,6 +77,16 @@ that makes no progress.
      - ``rst_n`` asserted at each of 48 ``clk`` cycles of a ``MODE`` write and
        across a ``STATUS`` read; the write must end with an error or complete,
        and both outcomes must occur
+   * - ``errors``
+     - ``ERRORS`` writes of any data with ``MODE`` read back and full level-5
+       groups sent after them, clears of no count and of one count, other
+       exchanges without a clear, the case ``e_clear`` with clears between
+       triangles, clears during stray beats and short malformed triangles (a
+       record beat and a block beat with ``in_last``), ``ERRORS`` writes during
+       and across a core reset, and both counts saturated by 65,540 short
+       triangles and cleared one at a time; a count cleared in traffic must lie
+       between the faults taken after the response and those taken after the
+       setup phase
 
 Unit testbenches
 ================
