@@ -17,10 +17,11 @@ CELL_MODELS = ROOT / "tests" / "unit" / "cell_models.v"
 RATE_CYCLES = 256
 RATE_LANES = 6
 LIMIT = RATE_CYCLES * RATE_LANES
+DESIGN = ROOT / "design.json"
 
 
 def sources():
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads(DESIGN.read_text())
     files = [ROOT / name for name in design["files"]]
     files += sorted((ROOT / "rtl" / "models").glob("*.v")) + [CELL_MODELS]
     files += [ROOT / name for name in design["bench"]["files"]]
@@ -128,7 +129,10 @@ def main():
     parser.add_argument("--period", default="0.909", help="clk period in ns for the run")
     parser.add_argument("--out", type=Path, default=OUT)
     parser.add_argument("--selftest", action="store_true")
+    parser.add_argument("--design", type=Path, default=DESIGN, help="design file naming the RTL and the bench")
     args = parser.parse_args()
+    global DESIGN
+    DESIGN = args.design.resolve()
 
     log = args.log
     if log is None:

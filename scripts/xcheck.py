@@ -13,6 +13,7 @@ BENCH = ROOT / "tests" / "xcheck" / "xcheck_tb.sv"
 CELL_MODELS = ROOT / "tests" / "unit" / "cell_models.v"
 CASE = ROOT / "tests" / "cases" / "d_level3"
 MODELS = sorted((ROOT / "rtl" / "models").glob("*.v"))
+DESIGN = ROOT / "design.json"
 
 # each fault drops the reset of one control register that nothing else clears
 FAULTS = {
@@ -26,7 +27,7 @@ FAULTS = {
 
 
 def rtl_files():
-    design = json.loads((ROOT / "design.json").read_text())
+    design = json.loads(DESIGN.read_text())
     return [Path(name) for name in design["files"]]
 
 
@@ -63,6 +64,7 @@ def prepare(folder, fault):
         shutil.copy(ROOT / name, folder / name)
     if fault:
         name, old, new = FAULTS[fault]
+        name = next(str(file) for file in rtl_files() if file.name == Path(name).name)
         text = (folder / name).read_text()
         if text.count(old) != 1:
             raise SystemExit(f"xcheck: fault {fault}: the reset line in {name} is not found exactly once")
@@ -160,7 +162,10 @@ def main():
     parser.add_argument("--direct", action="store_true", help="compile the RTL files with Icarus, not through Yosys")
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--design", type=Path, default=DESIGN, help="design file naming the RTL")
     args = parser.parse_args()
+    global DESIGN
+    DESIGN = args.design.resolve()
 
     for tool in ("iverilog", "vvp", "yosys"):
         if not shutil.which(tool):

@@ -8,9 +8,47 @@ patience = 4
 flow = "build/flow/results/asap7/micromesh_bounds"
 
 [files]
-synth = "$flow/errors/1_2_yosys.v"
+synth = "$flow/errors/1_2_yosys_merged.v"
 odb = "$flow/errors/6_final.odb"
 gds = "$flow/errors/6_final.gds"
+
+# the ECO against release 1.2's final database, after that release's own ECO
+[frozen]
+start = "$flow/eco/6_final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+  "apb_side/held_clear_dropped$_DFFE_PP_", "apb_side/held_clear_malformed$_DFFE_PP_", "apb_side/write_clear_dropped$_DFF_P_",
+  "core_side/clear_dropped$_SDFF_PP0_", "core_side/clear_malformed$_SDFF_PP0_",
+  "apb_side/_371_", "apb_side/_372_", "apb_side/_374_", "apb_side/_385_", "apb_side/_386_", "apb_side/_387_",
+  "apb_side/_388_", "apb_side/_392_", "apb_side/_393_", "apb_side/_394_", "apb_side/_395_", "apb_side/_593_",
+  "apb_side/_594_", "apb_side/_595_", "apb_side/_596_", "apb_side/_597_", "apb_side/_598_", "apb_side/_642_",
+  "apb_side/_643_", "apb_side/_644_", "front/input_side/_3940_", "front/input_side/_4310_", "front/input_side/_4311_",
+  "front/input_side/_4327_", "front/input_side/_4328_"
+]
+reason = "the five flip-flops are the new registers of the ERRORS clear, scan flip-flops that join a clock leaf and a chain of their own clock; the other cells are logic of release 1.2 that the patch leaves without a load, removed with its wires (filler, taken out only where new cells go and put back after routing, is not compared)"
+
+# the ECO's own size, set from the synthesised difference before the edit was made: 53 gates, 5 flip-flops
+# and a port buffer added, 25 gates left without a load, 127 nets touched; resizing is left to the setup and
+# hold repair by threshold voltage, and the router may move neighbouring wires
+[[goal]]
+figure = "cells_added"
+max = 59
+
+[[goal]]
+figure = "cells_removed"
+max = 25
+
+[[goal]]
+figure = "cells_resized"
+max = 10
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 250
 
 [[mode]]
 name = "func"

@@ -1,0 +1,403 @@
+import argparse
+import json
+import re
+import sys
+
+import odb
+from openroad import Design, Tech
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--odb", required=True)
+parser.add_argument("--patch", required=True)
+parser.add_argument("--output", required=True)
+parser.add_argument("--report", required=True)
+parser.add_argument("--drc", required=True)
+parser.add_argument("--threads", type=int, default=8)
+parser.add_argument("--edit-only", action="store_true", help="write the edited database before routing")
+arguments = parser.parse_args()
+
+tech = Tech()
+design = Design(tech)
+design.readDb(arguments.odb)
+block = design.getBlock()
+
+
+def tcl(command):
+    print("eco_errors: " + command)
+    design.evalTclString(command)
+
+
+# routing as the flow routed, with the router following the edits from here
+tcl("set_thread_count %d" % arguments.threads)
+tcl("set_global_routing_layer_adjustment M2-M7 0.25")
+tcl("set_routing_layers -clock M4-M7")
+tcl("set_routing_layers -signal M2-M7")
+if not arguments.edit_only:
+    tcl("global_route -start_incremental")
+database = block.getDataBase()
+patch = json.load(open(arguments.patch))
+log = []
+
+
+def say(text):
+    print("eco_errors: " + text)
+    log.append(text)
+
+
+def fail(text):
+    print("eco_errors: " + text)
+    sys.exit(1)
+
+
+def master(name):
+    found = database.findMaster(name)
+    if found is None:
+        fail("no master " + name)
+    return found
+
+
+def escaped(name):
+    # the database escapes the brackets of every name but a port's
+    return name.replace("[", "\\[").replace("]", "\\]")
+
+
+def net(name):
+    found = block.findNet(name) or block.findNet(escaped(name))
+    if found is None:
+        if not name.startswith("eco_"):
+            fail("no net " + name)
+        found = odb.dbNet_create(block, name)
+    return found
+
+
+def instance(name):
+    found = block.findInst(name) or block.findInst(escaped(name))
+    if found is None:
+        fail("no instance " + name)
+    return found
+
+
+touched = set()
+
+
+def connect(inst, pin, target):
+    terminal = inst.findITerm(pin)
+    if terminal is None:
+        fail("no pin %s/%s" % (inst.getName(), pin))
+    if terminal.getNet() is not None:
+        touched.add(terminal.getNet().getName())
+        terminal.disconnect()
+    terminal.connect(target)
+    touched.add(target.getName())
+
+
+# logic
+created = []
+for cell in patch["cells"]:
+    inst = odb.dbInst_create(block, master(cell["master"]), cell["name"])
+    for pin, name in cell["pins"].items():
+        connect(inst, pin, net(name))
+    created.append(inst)
+
+registers = []
+for register in patch["added_registers"]:
+    inst = odb.dbInst_create(block, master("SDFHx1_ASAP7_75t_L"), register["name"])
+    connect(inst, "D", net(register["D"]))
+    connect(inst, "QN", net(register["QN"]))
+    registers.append((inst, register))
+
+for rewire in patch["rewires"]:
+    inst = instance(rewire["instance"])
+    terminal = inst.findITerm(rewire["pin"])
+    if terminal.getNet() is None or terminal.getNet().getName() not in (rewire["from"], escaped(rewire["from"])):
+        fail("%s/%s is not on %s" % (rewire["instance"], rewire["pin"], rewire["from"]))
+    connect(inst, rewire["pin"], net(rewire["to"]))
+
+emptied = set()
+destroyed = 0
+for name in patch["removed"]:
+    inst = instance(name)
+    for terminal in inst.getITerms():
+        if terminal.getNet() is not None:
+            emptied.add(terminal.getNet().getName())
+            terminal.disconnect()
+    odb.dbInst_destroy(inst)
+for name in sorted(emptied):
+    found = block.findNet(name)
+    if found is not None and not found.getITerms() and not found.getBTerms():
+        odb.dbNet_destroy(found)
+        destroyed += 1
+        say("net %s removed with its wires" % name)
+
+# port buffer
+# apb_pwdata[16] was unread, so the pin has no buffer; new loads go behind one as at every other input
+port = block.findBTerm("apb_pwdata[16]")
+port_net = port.getNet()
+buffered = net("eco_apb_pwdata_16")
+port_buffer = odb.dbInst_create(block, master("BUFx2_ASAP7_75t_L"), "eco_input_apb_pwdata_16")
+for terminal in list(port_net.getITerms()):
+    owner = terminal.getInst()
+    pin = terminal.getMTerm().getName()
+    terminal.disconnect()
+    owner.findITerm(pin).connect(buffered)
+touched.add(buffered.getName())
+connect(port_buffer, "A", port_net)
+connect(port_buffer, "Y", buffered)
+created.append(port_buffer)
+say("port buffer on apb_pwdata[16] for %d loads" % (len(buffered.getITerms()) - 1))
+
+
+# placement
+# the new cells go into filler beside the logic that they join; no other cell moves
+def is_filler(inst):
+    return inst.getMaster().getType() == "CORE_SPACER"
+
+
+rows = {}
+for row in block.getRows():
+    box = row.getBBox()
+    rows[box.yMin()] = (row, box)
+site = block.getRows()[0].getSite().getWidth()
+occupants = {y: [] for y in rows}
+for inst in block.getInsts():
+    if inst.getPlacementStatus() in ("NONE", "UNPLACED") or inst in created:
+        continue
+    box = inst.getBBox()
+    for y in range(box.yMin(), box.yMax(), rows[next(iter(rows))][1].dy()):
+        if y in occupants:
+            occupants[y].append((box.xMin(), box.xMax(), inst))
+for y in occupants:
+    occupants[y].sort(key=lambda entry: entry[0])
+
+
+def spans(y):
+    # runs of filler between real cells in one row
+    result = []
+    start = None
+    end = None
+    fillers = []
+    for low, high, inst in occupants[y]:
+        if is_filler(inst):
+            if start is None or low != end:
+                if start is not None:
+                    result.append((start, end, fillers))
+                start, fillers = low, []
+            end = high
+            fillers.append(inst)
+        else:
+            if start is not None:
+                result.append((start, end, fillers))
+            start = None
+    if start is not None:
+        result.append((start, end, fillers))
+    return result
+
+
+def anchor(inst):
+    points = []
+    for terminal in inst.getITerms():
+        found = terminal.getNet()
+        if found is None or found.getSigType() in ("POWER", "GROUND", "CLOCK"):
+            continue
+        if found.getITermCount() > 24:
+            continue
+        for other in found.getITerms():
+            owner = other.getInst()
+            if owner.getName() == inst.getName() or owner.getPlacementStatus() in ("NONE", "UNPLACED"):
+                continue
+            x, y = owner.getLocation()
+            points.append((x, y))
+        for pin in found.getBTerms():
+            placed, x, y = pin.getFirstPinLocation()
+            if placed:
+                points.append((x, y))
+    if not points:
+        return None
+    return sum(x for x, _ in points) // len(points), sum(y for _, y in points) // len(points)
+
+
+def place(inst, target):
+    width = inst.getMaster().getWidth()
+    best = None
+    x, y = target
+    for row_y in sorted(rows, key=lambda value: abs(value - y))[:40]:
+        if best is not None and abs(row_y - y) > best[0]:
+            break
+        for start, end, fillers in spans(row_y):
+            if end - start < width:
+                continue
+            position = min(max(x, start), end - width)
+            position = start + (position - start) // site * site
+            cost = abs(position - x) + abs(row_y - y)
+            if best is None or cost < best[0]:
+                best = (cost, row_y, position, fillers)
+    if best is None:
+        fail("no filler space near %s" % inst.getName())
+    cost, row_y, position, fillers = best
+    removed = []
+    for filler in fillers:
+        box = filler.getBBox()
+        if box.xMax() > position and box.xMin() < position + width:
+            removed.append(filler)
+    for filler in removed:
+        occupants[row_y] = [entry for entry in occupants[row_y] if entry[2] != filler]
+        odb.dbInst_destroy(filler)
+    row, box = rows[row_y]
+    inst.setOrient(row.getOrient())
+    inst.setLocation(position, row_y)
+    inst.setPlacementStatus("PLACED")
+    occupants[row_y].append((position, position + width, inst))
+    occupants[row_y].sort(key=lambda entry: entry[0])
+    say("%s %s at %.3f %.3f, %.2f um from its anchor, %d fillers removed" % (
+        inst.getName(), inst.getMaster().getName(), position / 1000, row_y / 1000, cost / 1000, len(removed)))
+    return len(removed)
+
+
+placed_port, pin_x, pin_y = port.getFirstPinLocation()
+fillers_removed = place(port_buffer, (pin_x, pin_y))
+pending = [inst for inst in created if inst != port_buffer] + [inst for inst, _ in registers]
+for _ in range(3):
+    left = []
+    for inst in pending:
+        target = anchor(inst)
+        if target is None:
+            left.append(inst)
+            continue
+        fillers_removed += place(inst, target)
+    pending = left
+if pending:
+    fail("no anchor for " + " ".join(inst.getName() for inst in pending))
+
+
+# clock and scan
+# each new flip-flop takes the clock leaf and the scan enable of the nearest flip-flop of its domain whose
+# clock is not gated, and follows it in its chain
+def clock_root(terminal):
+    found = terminal.getNet()
+    gated = False
+    for _ in range(32):
+        if found is None:
+            return None, gated
+        if found.getBTerms():
+            return found.getBTerms()[0].getName(), gated
+        drivers = [other for other in found.getITerms() if other.isOutputSignal()]
+        if not drivers:
+            return None, gated
+        driver = drivers[0].getInst()
+        if driver.getMaster().getName().startswith("ICG"):
+            gated = True
+        found = driver.findITerm("A" if driver.findITerm("A") else "CLK").getNet()
+    return None, gated
+
+
+flops = []
+for inst in block.getInsts():
+    if inst.getMaster().getName().startswith("SDFH") and inst not in [item for item, _ in registers]:
+        root, gated = clock_root(inst.findITerm("CLK"))
+        if not gated and root is not None:
+            flops.append((inst, root))
+
+
+def link_end(flop):
+    # the scan input or scan-out port that the flip-flop's chain link reaches, through its buffers
+    stack = [flop.findITerm("QN").getNet()]
+    seen = set()
+    while stack:
+        current = stack.pop()
+        if current is None or current.getName() in seen:
+            continue
+        seen.add(current.getName())
+        for terminal in current.getITerms():
+            owner = terminal.getInst()
+            pin = terminal.getMTerm().getName()
+            if pin == "SI" and owner.getMaster().getName().startswith("SDFH"):
+                return terminal
+            if terminal.isInputSignal() and owner.getMaster().getName().startswith(("HB", "BUF")) and \
+                    owner.getName().startswith(("hold", "scan", "eco_scan")):
+                stack.append(owner.findITerm("Y").getNet())
+        for pin in current.getBTerms():
+            if pin.getName().startswith("scan_out"):
+                return pin
+    return None
+
+
+for inst, register in registers:
+    x, y = inst.getLocation()
+    domain = register["domain"]
+    choices = sorted((abs(other.getLocation()[0] - x) + abs(other.getLocation()[1] - y), other.getName(), other)
+                     for other, root in flops if root == domain)
+    for distance, _, neighbour in choices:
+        end = link_end(neighbour)
+        if isinstance(end, odb.dbITerm):
+            break
+    else:
+        fail("no chain neighbour for " + inst.getName())
+    connect(inst, "CLK", neighbour.findITerm("CLK").getNet())
+    connect(inst, "SE", neighbour.findITerm("SE").getNet())
+    link = end.getNet()
+    touched.add(link.getName())
+    end.disconnect()
+    end.connect(inst.findITerm("QN").getNet())
+    successor = end.getInst().getName()
+    connect(inst, "SI", link)
+    say("%s clocked by %s, scan after %s and before %s (%.2f um)" % (
+        inst.getName(), neighbour.findITerm("CLK").getNet().getName(), neighbour.getName(), successor,
+        distance / 1000))
+
+if arguments.edit_only:
+    design.writeDb(arguments.output)
+    sys.exit(0)
+
+# routing of every net whose pins changed
+rerouted = 0
+for name in sorted(touched | emptied):
+    found = block.findNet(name)
+    if found is None:
+        continue
+    if found.getWire() is not None:
+        odb.dbWire_destroy(found.getWire())
+    rerouted += 1
+say("%d nets to route" % rerouted)
+tcl("global_route -end_incremental")
+
+# the router can stop on a pin without an access point on a net that was not touched (DRT-1231); that net's
+# wires are taken off too and the route is run again
+for attempt in range(6):
+    transcript = "%s.%d.log" % (arguments.drc, attempt)
+    message = design.evalTclString(
+        "if {[catch {tee -file %s {detailed_route -output_drc %s -droute_end_iter 64 -verbose 1}} message]} "
+        "{set message} else {set message routed}" % (transcript, arguments.drc))
+    if message == "routed":
+        break
+    say("detailed route stopped: %s" % message)
+    stuck = re.search(r"Pin (\S+) does not have access point", open(transcript).read())
+    if stuck is None:
+        fail("detailed route failed")
+    instance_name, pin = stuck.group(1).rsplit("/", 1)
+    terminal = instance(instance_name).findITerm(pin)
+    if terminal is None or terminal.getNet() is None or terminal.getNet().getWire() is None:
+        fail("no wire to take off at " + stuck.group(1))
+    say("wires of %s taken off for another route" % terminal.getNet().getName())
+    odb.dbWire_destroy(terminal.getNet().getWire())
+    rerouted += 1
+else:
+    fail("detailed route did not finish")
+violations = sum(1 for line in open(arguments.drc) if line.startswith("violation type"))
+if violations:
+    fail("%d routing violations, in %s" % (violations, arguments.drc))
+
+# fill back, and the new cells on the supplies
+fillers = " ".join(name + "_ASAP7_75t_L" for name in
+                   ("FILLERxp5", "FILLER", "DECAPx1", "DECAPx2", "DECAPx4", "DECAPx6", "DECAPx10"))
+tcl("filler_placement {%s}" % fillers)
+tcl("global_connect")
+tcl("check_placement")
+
+figures = dict(patch["figures"])
+figures["nets_routed"] = rerouted
+figures["cells_added"] = len(created) + len(registers)
+figures["fillers_removed"] = fillers_removed
+figures["nets_removed"] = destroyed
+json.dump({"figures": figures, "log": log}, open(arguments.report, "w"), indent=1)
+say(json.dumps(figures))
+design.writeDb(arguments.output)
