@@ -162,3 +162,95 @@ Second review
        travels with the triangle. A ``MODE`` write completes only after the core
        has the new value.
      - ``modes`` (``MODE.DEPTH`` changes with triangles in flight)
+
+Release 1.3 review
+==================
+
+The release 1.3 paragraph of the plan (``ERRORS`` write-one-to-clear, made as an
+ECO on release 1.2's final database) was reviewed by one reader who had the
+requirements, the plan and the release 1.2 design. The findings keep the
+numbers that the review gave them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 30 32
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 13
+     - Release 1.2 loads ``apb_pwdata[1:0]`` and ``[8]`` into the APB copy of
+       ``MODE`` on every write that completes. With ``MODE`` at 0x003, a write
+       of 0xFFFF_FFFF to ``ERRORS`` would read back 0x103 and send HOLD 1 to
+       the core, and 0x0001_0001 would set DEPTH 1 and cut a level-5 group to
+       5 boxes.
+     - serious
+     - Only a ``MODE`` write, decoded from the held register number, updates
+       the copy. An ``ERRORS`` write sends the current ``MODE``.
+     - ``errors`` (writes of 0xFFFF_FFFF and 0x0001_0001 with ``MODE`` read
+       back, a status read and a core reset, then a level-5 triangle checked
+       against the model); ``modes``
+   * - 14
+     - The release 1.2 database is filled, so a new cell has no free site, and
+       removed filler fails the frozen placement check as a removed start cell.
+     - serious
+     - Filler is removed only where new cells go and is put back after
+       routing. Filler, new cells and the logic that the patch leaves without
+       a load are excepted in ``[frozen]`` with the reason.
+     - ECO run record: the frozen check's ``cells_removed`` and
+       ``cells_moved``
+   * - 15
+     - ``apb_pwdata[16]`` is unread in release 1.2 and has no port buffer.
+       Wired straight to new logic it fails the port buffer check, and with a
+       minimum input delay of 0 the same structure missed hold by 5.6 ps at SS
+       in run 11.
+     - serious
+     - A port buffer at the pin, the hold step of release 1.2's ECO (one
+       corner and mode per session) on the new nets and scan links, and
+       ``apb_pwdata[16]`` off the unread-input list.
+     - sign-off of ``micromesh_bounds_errors``: port buffers, hold at SS, TT
+       and FF in func and shift
+   * - 16
+     - The router moves neighbouring wires, so "routes only the nets it
+       touched" cannot be held, and the margins of release 1.2 are thin
+       (6.4 ps at the port registers, 8.9 ps of hold at FF, 11.6 ps of setup
+       at SS) beside the new logic at the ``in_*`` port registers.
+     - serious
+     - The layout is extracted again after routing, and setup, hold and the
+       port registers' clock arrival are judged one corner and mode at a time
+       and repaired before sign-off. The nets rerouted are reported.
+     - ECO run record: slack per corner and mode, port registers' arrival
+       before and after, ``nets_rerouted`` from the frozen check
+   * - 17
+     - The held clear bits cross from ``apb_clk`` to ``clk`` with no crossing
+       entry, since release 1.2's qualified entry ends at
+       ``core_side.mode_*``.
+     - minor
+     - A qualified entry for ``apb_side.held_clear_*`` to
+       ``core_side.clear_*``.
+     - sign-off crossings of ``micromesh_bounds_errors``
+   * - 18
+     - A saturated dropped count gets no clock edge for a clear, since its
+       clock gate opens only on reset or on a drop below 0xFFFF.
+     - minor
+     - The clear opens the counters' clock gates.
+     - ``errors`` (both counts saturated, each cleared alone and read back);
+       sign-off equivalence
+   * - 19
+     - The start database was not named, and release 1.2's database before its
+       own ECO fails slew at FF (322 ps against 320 ps).
+     - minor
+     - The ECO starts from the final ``eco`` variant of release 1.2 and writes
+       the ``errors`` variant.
+     - ``frozen.start`` of ``micromesh_bounds_errors``
+   * - 20
+     - "Nearest clock leaf" and "a chain beside its neighbours" would mix
+       clocks, because the APB-side clear bits sit next to ``clk`` flip-flops
+       of the core side.
+     - minor
+     - Each new flip-flop joins a leaf and a chain of its own clock (chain 0
+       for ``apb_clk``).
+     - scan shift check through all 16 chains on the ECO database; sign-off
+       clocks
