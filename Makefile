@@ -69,7 +69,7 @@ FINAL_RESULTS ?= $(ECO_RESULTS)
 PYTHON_EXE ?= python3
 
 .PHONY: signoff own-checks own-checks-selftest xcheck root-latency scan-shift slvt-share gds-layers l-utilisation throughput \
-	power-split power-split-selftest power-estimate
+	power-split power-split-selftest power-estimate hold-count hold-count-selftest
 
 xcheck:
 	$(PYTHON) scripts/xcheck.py
@@ -98,6 +98,13 @@ power-split:
 
 power-split-selftest:
 	$(PYTHON) scripts/power_split.py --selftest
+
+# hold buffers in the final database by the step that inserted them, against the flow logs
+hold-count:
+	$(OPENROAD) -python -exit scripts/hold_count.py --results $(FLOW_RESULTS) --final $(ECO_RESULTS)/6_final.odb
+
+hold-count-selftest:
+	$(OPENROAD) -python -exit scripts/hold_count.py --results $(FLOW_RESULTS) --final $(ECO_RESULTS)/6_final.odb --selftest
 
 # the same split on a placed or clock-tree database, with placement parasitics and the workload's
 # activity on that netlist; the sign-off power step fails on an unrouted database, after it has written
@@ -128,7 +135,8 @@ own-checks-selftest:
 	$(PYTHON_EXE) scripts/gds_layers.py --selftest $(FINAL_RESULTS)/6_final.gds
 	$(OPENROAD) -python -exit scripts/l_utilisation.py --selftest $(FINAL_RESULTS)/6_final.odb
 
-# the whole sign-off: every stage from a clean checkout, the sign-off command and the own checks
+# the whole sign-off: every stage from a clean checkout, the sign-off command and the own checks, for release
+# 1.2 and then for the ECO of release 1.3 on its final database
 # RECORD=1 writes the main figures to runs/signoff.csv in place of comparing them
 signoff: eco
 	$(MAKE) -j4 views VIEWS_RESULTS=$(FINAL_RESULTS)
@@ -139,4 +147,5 @@ signoff: eco
 			--supply $$([ $$rail = VDD ] && echo 0.63 || echo 0) --out build/signoff/drop_$$rail.png || status=1; \
 	done; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) signoff-errors || status=1; \
 	exit $$status
