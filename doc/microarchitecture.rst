@@ -132,6 +132,19 @@ Release
 The output unit pulses ``record_release`` when the last beat of a group has been
 taken on ``out_*``. The record queue then frees the oldest entry.
 
+Register exchanges
+------------------
+
+``apb_regs`` starts an exchange by loading the held ``MODE`` copy and the two
+held clear bits and raising ``request``. ``core_regs`` sees the request through
+its synchroniser, loads ``MODE`` and the status copies on that edge (the load)
+and raises ``acknowledge``. It registers the clear bits qualified by the load,
+so ``clear_malformed`` and ``clear_dropped`` are high for the one cycle after
+the load. In ``input_unit`` each clear joins the synchronous reset of its count
+and opens the count's clock gate. The counts take a registered step one cycle
+behind the framing logic, so a step that lands with the clear is cleared with
+the count.
+
 Latency
 =======
 
