@@ -7,7 +7,7 @@ CHECK_STAGE ?= global-place
 
 # continuous integration
 test: check-model bench equiv equiv-selftest power-split-selftest stage-key-selftest mutant-proofs global-place floorplan-check \
-	floorplan-check-selftest floorplan-selftest early check-model-errors bench-errors
+	floorplan-check-selftest floorplan-selftest early check-model-errors bench-errors unit-errors
 
 check-model:
 	$(PYTHON) model/test_model.py

@@ -4,7 +4,7 @@ ECO_SOURCES := build/eco/src
 ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
 ERRORS_CONFIG := signoff/micromesh_bounds_errors.toml
 
-.PHONY: eco-sources check-model-errors bench-errors errors-synth errors-patch errors-route errors-timing errors errors-selftest signoff-errors \
+.PHONY: eco-sources check-model-errors bench-errors unit-errors errors-synth errors-patch errors-route errors-timing errors errors-selftest signoff-errors \
 	own-checks-errors
 
 eco-sources:
@@ -20,6 +20,12 @@ check-model-errors: eco-sources
 
 bench-errors: eco-sources
 	signoff run $(ERRORS_CONFIG) --only design,bench,coverage,mutants --out build/signoff/ci_function_errors
+
+# the input unit alone, for the count that lands at the clearing edge, which the ports cannot show,
+# and the same bench on six faulty copies that must each fail
+unit-errors: eco-sources
+	bash $(ECO_SOURCES)/tests/unit/errors_clear.sh
+	bash $(ECO_SOURCES)/tests/unit/errors_clear.sh --selftest
 
 # stages of the errors variant, keyed as the flow's stages are, after the release's own ECO
 ERRORS_RESULTS := $(FLOW_WORK)/results/asap7/micromesh_bounds/errors
