@@ -95,6 +95,16 @@ Unit testbenches
 output and APB logic, each with its own vectors. They are run by hand during
 design work and are not part of continuous integration.
 
+Release 1.3 adds ``tests/unit/errors_clear_tb.sv`` in its bench patch, for the
+one rule of the ``ERRORS`` clear that the ports cannot show: a count that lands
+at the clearing edge is cleared, and a fault of the beat taken at that edge
+counts after the clear. It drives ``input_unit`` alone with the clear inputs
+lined up against the registered step, checks 12 cases edge by edge, and is run
+with six faulty copies of the unit (clear one cycle late, the landing step
+kept, a saturated count kept, a clear of both counts, an unregistered step, a
+wrapping count), each of which must fail. ``make unit-errors`` runs both in
+continuous integration.
+
 Sign-off checks
 ===============
 
