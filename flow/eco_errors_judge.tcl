@@ -22,26 +22,67 @@ set_propagated_clock [all_clocks]
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
+set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
 puts [format "eco: judge %s %s setup %.2f ps hold %.2f ps" $corner $mode $setup $hold]
 report_tns -digits 2
 report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 
 # port registers
-# a register that an input port reaches, or that reaches an output port, counts from the mean clock
-# arrival of its clock's registers, as the port budgets do
-if {$mode eq "func"} {
-  set ports [dict create]
-  foreach pin [all_fanout -from [all_inputs -no_clocks] -endpoints_only -flat] {
-    dict set ports [get_full_name [get_cells -of_objects $pin]] 1
-  }
-  foreach pin [all_fanin -to [all_outputs] -startpoints_only -flat] {
-    if {[get_cells -quiet -of_objects $pin] ne ""} {
-      dict set ports [get_full_name [get_cells -of_objects $pin]] 1
+# port registers count from the mean clock arrival of their clock's port registers, as the port budgets do
+proc register_cell {cell} {
+  return [regexp {^(DFF|SDF)} [get_property $cell ref_name]]
+}
+
+# registers that an input port reaches, or that reach an output port, through buffers alone
+proc port_registers {} {
+  set found [dict create]
+  foreach port [all_inputs -no_clocks] {
+    set nets [get_nets -quiet [get_full_name $port]]
+    for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+          set cell [get_cells -of_objects $pin]
+          if {[register_cell $cell]} {
+            if {[get_property $pin lib_pin_name] eq "D"} {
+              dict set found [get_full_name $cell] 1
+            }
+          } elseif {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+            foreach output [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+              lappend next [get_nets -quiet -of_objects $output]
+            }
+          }
+        }
+      }
+      set nets $next
     }
   }
+  foreach port [all_outputs] {
+    set net [get_nets -quiet [get_full_name $port]]
+    for {set depth 0} {$depth < 8 && $net ne ""} {incr depth} {
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {$driver eq ""} {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      if {[register_cell $cell]} {
+        dict set found [get_full_name $cell] 1
+        break
+      }
+      set inputs [get_pins -quiet -of_objects $cell -filter "direction == input"]
+      if {![regexp {^(BUF|INV|HB)} [get_property $cell ref_name]] || [llength $inputs] != 1} {
+        break
+      }
+      set net [get_nets -quiet -of_objects $inputs]
+    }
+  }
+  return $found
+}
+
+if {$mode eq "func"} {
+  set ports [port_registers]
   foreach clock {clk apb_clk} {
     set arrivals {}
     set port_arrivals {}
@@ -56,7 +97,7 @@ if {$mode eq "func"} {
         lappend port_arrivals [list $arrival $name]
       }
     }
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $port_arrivals {lindex $entry 0}]] / [llength $port_arrivals]}]
     set worst 0.0
     set worst_name ""
     foreach entry $port_arrivals {
@@ -66,8 +107,8 @@ if {$mode eq "func"} {
         set worst_name $name
       }
     }
-    puts [format "eco: judge %s %s clock %s, %d registers, mean arrival %.1f ps, %d port registers, worst %.1f ps from the mean at %s" \
-      $corner $mode $clock [llength $arrivals] $mean [llength $port_arrivals] $worst $worst_name]
+    puts [format "eco: judge %s %s clock %s, %d registers, %d port registers, mean arrival %.1f ps, worst %.1f ps from it at %s" \
+      $corner $mode $clock [llength $arrivals] [llength $port_arrivals] $mean $worst $worst_name]
   }
 }
 
