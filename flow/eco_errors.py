@@ -358,6 +358,10 @@ for name in sorted(touched | emptied):
         odb.dbWire_destroy(found.getWire())
     rerouted += 1
 say("%d nets to route" % rerouted)
+
+# access points for every pin again, as the flow computes them ahead of global routing, since the database
+# keeps those of the unique cell patterns before the edit
+tcl("pin_access")
 tcl("global_route -end_incremental")
 
 # the router can stop on a pin without an access point on a net that was not touched (DRT-1231); that net's
