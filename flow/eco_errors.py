@@ -224,6 +224,9 @@ def place(inst, target):
         if best is not None and abs(row_y - y) > best[0]:
             break
         for start, end, fillers in spans(row_y):
+            # a site of filler is kept on each side, so that no pin of a neighbour loses its access point
+            start += site
+            end -= site
             if end - start < width:
                 continue
             position = min(max(x, start), end - width)
@@ -359,9 +362,6 @@ for name in sorted(touched | emptied):
     rerouted += 1
 say("%d nets to route" % rerouted)
 
-# access points for every pin again, as the flow computes them ahead of global routing, since the database
-# keeps those of the unique cell patterns before the edit
-tcl("pin_access")
 tcl("global_route -end_incremental")
 
 # the router can stop on a pin without an access point on a net that was not touched (DRT-1231); that net's
