@@ -224,9 +224,6 @@ def place(inst, target):
         if best is not None and abs(row_y - y) > best[0]:
             break
         for start, end, fillers in spans(row_y):
-            # a site of filler is kept on each side, so that no pin of a neighbour loses its access point
-            start += site
-            end -= site
             if end - start < width:
                 continue
             position = min(max(x, start), end - width)
@@ -362,6 +359,15 @@ for name in sorted(touched | emptied):
     rerouted += 1
 say("%d nets to route" % rerouted)
 
+# the flow routed before it filled, so filler and decap cells beside a pin leave it no access point
+# (DRT-1231); the fill is taken off for the route and put back by the flow's filler placement, which
+# fills each gap as before except where new cells stand
+filled = {}
+for inst in list(block.getInsts()):
+    if is_filler(inst):
+        filled[(inst.getMaster().getName(),) + tuple(inst.getLocation())] = inst.getOrient()
+        odb.dbInst_destroy(inst)
+say("%d filler and decap cells taken off for the route" % len(filled))
 tcl("global_route -end_incremental")
 
 # the router can stop on a pin without an access point on a net that was not touched (DRT-1231); that net's
@@ -396,9 +402,13 @@ fillers = " ".join(name + "_ASAP7_75t_L" for name in
 tcl("filler_placement {%s}" % fillers)
 tcl("global_connect")
 tcl("check_placement")
+refilled = {(inst.getMaster().getName(),) + tuple(inst.getLocation()) for inst in block.getInsts() if is_filler(inst)}
+moved_fill = len(set(filled) ^ refilled)
+say("fill put back: %d cells, %d placed otherwise than before the route" % (len(refilled), moved_fill))
 
 figures = dict(patch["figures"])
 figures["nets_routed"] = rerouted
+figures["fill_placed_otherwise"] = moved_fill
 figures["cells_added"] = len(created) + len(registers)
 figures["fillers_removed"] = fillers_removed
 figures["nets_removed"] = destroyed
