@@ -143,6 +143,14 @@ while the split finds 3,322 cells named ``hold<N>`` in the final database
 the two counts was not looked into. Either count is under half of release
 1.1's 7,731.
 
+Later count (``make hold-count``, ``scripts/hold_count.py``, on this run's
+databases): the final database holds 3,322 hold buffers, 3,162 from the hold
+pass after the clock tree and 160 from global routing. The tree's log reports
+1,554 because OpenROAD sets its buffer count to zero when it takes back a trial
+buffer, which happened once (``hold20563`` is missing from the numbering, and
+the table's Buffers column falls from 1,604 to 4 at line 700 of
+``4_1_cts.log``). The 3,322 is the figure to use.
+
 Not checked
 ===========
 
