@@ -231,19 +231,20 @@ def place(inst, target):
         if best is not None and abs(row_y - y) > best[0]:
             break
         for start, end, fillers in spans(row_y):
-            # a site of filler beside each new cell, and none straight above or below another, keeps the
-            # pins of neighbouring cells reachable
-            start += site
-            end -= site
+            # two sites of filler beside each new cell, and new cells kept apart, leave the router room for
+            # the pins of the new cells and their neighbours; packed at one site, 84 violations stayed
+            # around the new cells after 64 iterations of the router
+            start += 2 * site
+            end -= 2 * site
             if end - start < width:
                 continue
             position = min(max(x, start), end - width)
             position = start + (position - start) // site * site
             cost = abs(position - x) + abs(row_y - y)
-            for other_y in (row_y - row_height, row_y + row_height):
+            for other_y in (row_y - 2 * row_height, row_y - row_height, row_y, row_y + row_height, row_y + 2 * row_height):
                 for low, high, other in occupants.get(other_y, []):
-                    if other in created_set and low < position + width + site and high > position - site:
-                        cost += 2 * row_height
+                    if other in created_set and low < position + width + 1500 and high > position - 1500:
+                        cost += 1500
             if best is None or cost < best[0]:
                 best = (cost, row_y, position, fillers)
     if best is None:
