@@ -118,11 +118,13 @@ for rewire in patch["rewires"]:
 
 emptied = set()
 destroyed = 0
+supplies = ("VDD", "VSS")
 for name in patch["removed"]:
     inst = instance(name)
     for terminal in inst.getITerms():
         if terminal.getNet() is not None:
-            emptied.add(terminal.getNet().getName())
+            if terminal.getNet().getName() not in supplies:
+                emptied.add(terminal.getNet().getName())
             terminal.disconnect()
     odb.dbInst_destroy(inst)
 for name in sorted(emptied):
@@ -412,8 +414,8 @@ else:
 # the router's own check also flags shapes of untouched clock trunks against the rails, which it flags on
 # release 1.2's layout alone too (run 16); only a violation on a net or cell of the edit stops the ECO, and
 # the rest are left to sign-off's routing and DRC checks
-ours = {name for name in touched | emptied} | {inst.getName() for inst in created} | \
-       {inst.getName() for inst, _ in registers}
+ours = {name for name in touched | emptied if name not in ("VDD", "VSS")} | \
+       {inst.getName() for inst in created} | {inst.getName() for inst, _ in registers}
 violations = 0
 foreign = 0
 for record in open(arguments.drc).read().split("violation type")[1:]:
