@@ -24,7 +24,11 @@ block = design.getBlock()
 
 def tcl(command):
     print("eco_errors: " + command)
-    design.evalTclString(command)
+    result = design.evalTclString("if {[catch {%s} message]} {set message \"error: $message\"} else {set message ok}"
+                                  % command)
+    if result != "ok":
+        print("eco_errors: %s failed, %s" % (command.split()[0], result))
+        sys.exit(1)
 
 
 # routing as the flow routed, with the router following the edits from here
@@ -101,9 +105,7 @@ for cell in patch["cells"]:
 
 registers = []
 for register in patch["added_registers"]:
-    # SDFHx2 rather than the SDFHx1 of every other register: a new instance of a master and orientation
-    # changes the pin access that the router works out for all of them, and two SDFHx1 pins of untouched
-    # nets lost their access points when the new registers were SDFHx1 (DRT-1231)
+    # SDFHx2, as in the route of run 16; SDFHx1 has the same function
     inst = odb.dbInst_create(block, master("SDFHx2_ASAP7_75t_L"), register["name"])
     connect(inst, "D", net(register["D"]))
     connect(inst, "QN", net(register["QN"]))
@@ -381,10 +383,11 @@ say("%d nets to route" % rerouted)
 # the flow routed before it filled, so filler and decap cells beside a pin leave it no access point
 # (DRT-1231); the fill is taken off for the route and put back by the flow's filler placement, which
 # fills each gap as before except where new cells stand
-filled = {}
+filled = []
 for inst in list(block.getInsts()):
     if is_filler(inst):
-        filled[(inst.getMaster().getName(),) + tuple(inst.getLocation())] = inst.getOrient()
+        filled.append((inst.getName(), inst.getMaster().getName(), inst.getLocation(), inst.getOrient(),
+                       inst.getPlacementStatus()))
         odb.dbInst_destroy(inst)
 say("%d filler and decap cells taken off for the route" % len(filled))
 tcl("global_route -end_incremental")
@@ -411,9 +414,7 @@ for attempt in range(6):
     rerouted += 1
 else:
     fail("detailed route did not finish")
-# the router's own check also flags shapes of untouched clock trunks against the rails, which it flags on
-# release 1.2's layout alone too (run 16); only a violation on a net or cell of the edit stops the ECO, and
-# the rest are left to sign-off's routing and DRC checks
+# every violation stops the ECO, and those on the edit's own nets and cells are counted apart
 ours = {name for name in touched | emptied if name not in ("VDD", "VSS")} | \
        {inst.getName() for inst in created} | {inst.getName() for inst, _ in registers}
 violations = 0
@@ -426,23 +427,30 @@ for record in open(arguments.drc).read().split("violation type")[1:]:
     else:
         foreign += 1
 say("router violations: %d on the edit's nets and cells, %d elsewhere" % (violations, foreign))
-if violations:
-    fail("%d routing violations on the edit's nets and cells, in %s" % (violations, arguments.drc))
+if violations or foreign:
+    fail("%d routing violations, in %s" % (violations + foreign, arguments.drc))
 
-# fill back, and the new cells on the supplies
-fillers = " ".join(name + "_ASAP7_75t_L" for name in
+# fill back: the cells taken off return as they were, and the rest of the gaps beside the new cells are filled
+# by the flow's filler placement, with the fillers of every threshold voltage, since release 1.2's ECO left
+# SLVT and RVT cells whose implants the LVT fillers cannot abut (DPL-0050)
+for name, master_name, (x, y), orient, status in filled:
+    inst = odb.dbInst_create(block, master(master_name), name)
+    inst.setOrient(orient)
+    inst.setLocation(x, y)
+    inst.setPlacementStatus(status)
+fillers = " ".join(name + "_ASAP7_75t_" + vt for vt in ("L", "R", "SL") for name in
                    ("FILLERxp5", "FILLER", "DECAPx1", "DECAPx2", "DECAPx4", "DECAPx6", "DECAPx10"))
+before = sum(1 for inst in block.getInsts() if is_filler(inst))
 tcl("filler_placement {%s}" % fillers)
+added_fill = sum(1 for inst in block.getInsts() if is_filler(inst)) - before
 tcl("global_connect")
 tcl("check_placement")
-refilled = {(inst.getMaster().getName(),) + tuple(inst.getLocation()) for inst in block.getInsts() if is_filler(inst)}
-moved_fill = len(set(filled) ^ refilled)
-say("fill put back: %d cells, %d placed otherwise than before the route" % (len(refilled), moved_fill))
+say("fill put back: %d cells as before the route, %d new in the gaps beside the new cells" % (len(filled), added_fill))
 
 figures = dict(patch["figures"])
 figures["nets_routed"] = rerouted
 figures["router_violations_elsewhere"] = foreign
-figures["fill_placed_otherwise"] = moved_fill
+figures["fill_added"] = added_fill
 figures["cells_added"] = len(created) + len(registers)
 figures["fillers_removed"] = fillers_removed
 figures["nets_removed"] = destroyed
