@@ -9,6 +9,27 @@ over as the views below. Every figure here comes from run 12, the release run
 of release 1.1 (layout, views and sign-off from commit ``2d03daf``), unless
 another run is named. Runs are recorded in ``runs/``.
 
+Release 1.3
+===========
+
+Release 1.3 makes ``ERRORS`` (0x010) write-one-to-clear: a write with bit 0 set
+clears the malformed-triangle count and one with bit 16 set clears the
+dropped-beat count. The write takes the same handshake as a ``MODE`` write and
+completes after the core has applied it, and only a ``MODE`` write changes
+``MODE``. A driver that needs every fault should read ``ERRORS`` and then clear
+the counts it has read, since faults that arrive between the read and the
+clear are cleared with them. The interface document gives the cycle rules.
+
+The change is an ECO on release 1.2's layout. The pins, the LEF abstract and
+the output pin order are release 1.2's; the views are written again from the
+ECO's database. In the timing models of run 16, ``apb_pwdata[16]``, which
+release 1.2 did not read, has setup and hold arcs against ``apb_clk``, and the
+APB input arcs as a group span 29 to 332 ps of setup and -89 to -2 ps of hold
+at SS (74 to 278 ps and -89 to -7 ps in release 1.2), since the new bit and the
+decode of an ``ERRORS`` write now reach registers. Every other group of arcs in
+the table below moves by 5 ps or less. The integration figures below are
+release 1.1's and 1.2's unless a release 1.3 run is named.
+
 Views
 =====
 

@@ -380,9 +380,7 @@ for name in sorted(touched | emptied):
     rerouted += 1
 say("%d nets to route" % rerouted)
 
-# the flow routed before it filled, so filler and decap cells beside a pin leave it no access point
-# (DRT-1231); the fill is taken off for the route and put back by the flow's filler placement, which
-# fills each gap as before except where new cells stand
+# the flow routed before it filled, so the fill is taken off for the route and put back after it
 filled = []
 for inst in list(block.getInsts()):
     if is_filler(inst):
