@@ -68,10 +68,11 @@ errors-patch: errors-synth
 
 # the edit on the final database of release 1.2, placed into filler and routed
 errors-route_inputs = flow/eco_errors.py
-errors-route_results = $(ERRORS_RESULTS)/6_0_routed.odb $(ERRORS_WORK)/edit.json
+errors-route_results = $(ERRORS_RESULTS)/6_0_routed.odb $(ERRORS_WORK)/edit.json $(ERRORS_WORK)/nets.txt
 errors-route_command = mkdir -p $(ERRORS_RESULTS) $(ERRORS_LOGS) \
 	&& $(OPENROAD) -python -exit flow/eco_errors.py --odb $(ECO_RESULTS)/6_final.odb --patch $(ERRORS_WORK)/patch.json \
 		--output $(ERRORS_RESULTS)/6_0_routed.odb --report $(ERRORS_WORK)/edit.json --drc $(ERRORS_WORK)/drc.rpt \
+		--nets $(ERRORS_WORK)/nets.txt \
 		--threads $(FLOW_CORES) > $(ERRORS_LOGS)/6_0_route.log 2>&1 \
 	|| { tail -20 $(ERRORS_LOGS)/6_0_route.log; exit 1; }
 
@@ -79,7 +80,7 @@ errors-route: errors-patch
 	$(ERRORS_STAGE)
 
 # extraction again, then setup and hold judged one corner and mode at a time, and hold repaired as
-# release 1.2's ECO repairs it
+# release 1.2's ECO repairs it, on the inputs that the edit's nets reach
 ERRORS_HOLD_DIR := $(FLOW_WORK)/reports/asap7/micromesh_bounds/errors/hold
 ERRORS_JUDGE_DIR := $(FLOW_WORK)/reports/asap7/micromesh_bounds/errors/judge
 ERRORS_SPEF := $(ERRORS_RESULTS)/6_0_extracted.spef
@@ -91,13 +92,13 @@ errors_judge = ECO_CORNER=$(1) ECO_MODE=$(2) ECO_SDC=$(CURDIR)/constraints/$(2).
 errors_hold = mkdir -p $(ERRORS_HOLD_DIR)/$$round && ECO_CORNER=$(1) ECO_MODE=$(2) ECO_SDC=$(CURDIR)/constraints/$(2).sdc \
 	ECO_SPEF=$(ERRORS_SPEF) ECO_ODB=$(ERRORS_RESULTS)/6_1_fill.odb ECO_PLATFORM=$(FLOW_PLATFORM) ECO_LIBERTY=$(ERRORS_HOLD_DIR)/liberty \
 	ECO_HOLD_DIR=$(ERRORS_HOLD_DIR)/$$round ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_SETUP_GUARD=$(ECO_HOLD_SETUP_GUARD) \
-	ECO_HOLD_REPAIR=$(or $(3),0) \
-	$(OPENROAD) -no_init -threads $(or $(4),2) -exit $(CURDIR)/flow/eco_hold.tcl > $(ERRORS_LOGS)/6_0_hold_$${round}_$(1)_$(2).log 2>&1
+	ECO_HOLD_REPAIR=$(or $(3),0) ECO_NETS=$(ERRORS_WORK)/nets.txt \
+	$(OPENROAD) -no_init -threads $(or $(4),2) -exit $(CURDIR)/flow/eco_errors_hold.tcl > $(ERRORS_LOGS)/6_0_hold_$${round}_$(1)_$(2).log 2>&1
 errors_sessions = { $(call $(1),SS,func,$(2)) & $(call $(1),SS,shift,$(2)) & $(call $(1),TT,func,$(2)) & \
 	$(call $(1),TT,shift,$(2)) & $(call $(1),FF,func,$(2)) & $(call $(1),FF,shift,$(2)) & \
 	failed=0; for session in 1 2 3 4 5 6; do wait -n || failed=1; done; test $$failed = 0; }
 
-errors-timing_inputs = flow/eco_errors_extract.tcl flow/eco_errors_judge.tcl flow/eco_hold.tcl flow/eco_liberty.py \
+errors-timing_inputs = flow/eco_errors_extract.tcl flow/eco_errors_judge.tcl flow/eco_errors_hold.tcl flow/eco_liberty.py \
 	constraints/func.sdc constraints/shift.sdc /opt/signoff/sdc.tcl
 errors-timing_results = $(addprefix $(ERRORS_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_0_extracted.spef) \
 	$(ERRORS_JUDGE_DIR)/after_SS_func.log

@@ -12,6 +12,7 @@ parser.add_argument("--patch", required=True)
 parser.add_argument("--output", required=True)
 parser.add_argument("--report", required=True)
 parser.add_argument("--drc", required=True)
+parser.add_argument("--nets", required=True, help="list of the nets that the edit touched, for the hold step")
 parser.add_argument("--threads", type=int, default=8)
 parser.add_argument("--edit-only", action="store_true", help="write the edited database before routing")
 arguments = parser.parse_args()
@@ -320,40 +321,94 @@ for inst in block.getInsts():
 
 
 def link_end(flop):
-    # the scan input or scan-out port that the flip-flop's chain link reaches, through its buffers
-    stack = [flop.findITerm("QN").getNet()]
+    # the scan input or scan-out port that the flip-flop's chain link reaches, through buffers and inverters
+    frontier = [flop.findITerm("QN").getNet()]
     seen = set()
-    while stack:
-        current = stack.pop()
-        if current is None or current.getName() in seen:
-            continue
-        seen.add(current.getName())
-        for terminal in current.getITerms():
-            owner = terminal.getInst()
-            pin = terminal.getMTerm().getName()
-            if pin == "SI" and owner.getMaster().getName().startswith("SDFH"):
-                return terminal
-            if terminal.isInputSignal() and owner.getMaster().getName().startswith(("HB", "BUF")) and \
-                    owner.getName().startswith(("hold", "scan", "eco_scan")):
-                stack.append(owner.findITerm("Y").getNet())
-        for pin in current.getBTerms():
-            if pin.getName().startswith("scan_out"):
-                return pin
+    for _ in range(12):
+        following = []
+        for current in frontier:
+            if current is None or current.getName() in seen:
+                continue
+            seen.add(current.getName())
+            for terminal in current.getITerms():
+                owner = terminal.getInst()
+                if terminal.getMTerm().getName() == "SI" and owner.getMaster().getName().startswith("SDFH"):
+                    return terminal
+            for pin in current.getBTerms():
+                if pin.getName().startswith("scan_out"):
+                    return pin
+            for terminal in current.getITerms():
+                owner = terminal.getInst()
+                if terminal.isInputSignal() and owner.getMaster().getName().startswith(("HB", "BUF", "INV")):
+                    following.append(owner.findITerm("Y").getNet())
+        frontier = following
     return None
 
+
+def first_register(net):
+    # the register that a scan input port reaches, through buffers and inverters
+    frontier = [net]
+    seen = set()
+    for _ in range(12):
+        following = []
+        for current in frontier:
+            if current is None or current.getName() in seen:
+                continue
+            seen.add(current.getName())
+            for terminal in current.getITerms():
+                owner = terminal.getInst()
+                if terminal.getMTerm().getName() == "SI" and owner.getMaster().getName().startswith("SDFH"):
+                    return owner
+            for terminal in current.getITerms():
+                owner = terminal.getInst()
+                if terminal.isInputSignal() and owner.getMaster().getName().startswith(("HB", "BUF", "INV")):
+                    following.append(owner.findITerm("Y").getNet())
+        frontier = following
+    return None
+
+
+# chain of every scan flip-flop, walked from its scan input port
+chain = {}
+length = {}
+for port in block.getBTerms():
+    if not port.getName().startswith("scan_in["):
+        continue
+    number = int(port.getName()[8:-1])
+    current = first_register(port.getNet())
+    count = 0
+    while current is not None and current.getName() not in chain:
+        chain[current.getName()] = number
+        count += 1
+        end = link_end(current)
+        current = end.getInst() if isinstance(end, odb.dbITerm) else None
+    length[number] = count
+say("chains before the edit: " + " ".join("%d:%d" % item for item in sorted(length.items())))
 
 for inst, register in registers:
     x, y = inst.getLocation()
     domain = register["domain"]
-    choices = sorted((abs(other.getLocation()[0] - x) + abs(other.getLocation()[1] - y), other.getName(), other)
-                     for other, root in flops if root == domain)
-    for distance, _, neighbour in choices:
+
+    def distance(other):
+        return abs(other.getLocation()[0] - x) + abs(other.getLocation()[1] - y)
+
+    # the clock leaf of the nearest free-running flip-flop of the domain
+    leaf = min((other for other, root in flops if root == domain), key=distance)
+
+    # the chain position after the nearest flip-flop of a shortest chain of the domain, so that the chains
+    # of a clock stay within one register of each other
+    domain_chains = {chain[other.getName()] for other, root in flops if root == domain and other.getName() in chain}
+    shortest = min(length[number] for number in domain_chains)
+    choices = sorted((distance(other), other.getName(), other) for other, root in flops
+                     if root == domain and length.get(chain.get(other.getName())) == shortest)
+    for gap, _, neighbour in choices:
         end = link_end(neighbour)
         if isinstance(end, odb.dbITerm):
             break
     else:
         fail("no chain neighbour for " + inst.getName())
-    connect(inst, "CLK", neighbour.findITerm("CLK").getNet())
+    length[chain[neighbour.getName()]] += 1
+    chain[inst.getName()] = chain[neighbour.getName()]
+    connect(inst, "CLK", leaf.findITerm("CLK").getNet())
     connect(inst, "SE", neighbour.findITerm("SE").getNet())
     link = end.getNet()
     touched.add(link.getName())
@@ -361,9 +416,9 @@ for inst, register in registers:
     end.connect(inst.findITerm("QN").getNet())
     successor = end.getInst().getName()
     connect(inst, "SI", link)
-    say("%s clocked by %s, scan after %s and before %s (%.2f um)" % (
-        inst.getName(), neighbour.findITerm("CLK").getNet().getName(), neighbour.getName(), successor,
-        distance / 1000))
+    say("%s clocked by %s (leaf of %s, %.2f um), chain %d after %s and before %s (%.2f um)" % (
+        inst.getName(), leaf.findITerm("CLK").getNet().getName(), leaf.getName(), distance(leaf) / 1000,
+        chain[inst.getName()], neighbour.getName(), successor, gap / 1000))
 
 if arguments.edit_only:
     design.writeDb(arguments.output)
@@ -444,6 +499,11 @@ added_fill = sum(1 for inst in block.getInsts() if is_filler(inst)) - before
 tcl("global_connect")
 tcl("check_placement")
 say("fill put back: %d cells as before the route, %d new in the gaps beside the new cells" % (len(filled), added_fill))
+
+with open(arguments.nets, "w") as listing:
+    for name in sorted(touched | emptied):
+        if block.findNet(name) is not None and name not in supplies:
+            listing.write(name + "\n")
 
 figures = dict(patch["figures"])
 figures["nets_routed"] = rerouted

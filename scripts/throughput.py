@@ -124,6 +124,7 @@ def selftest(log):
 
 
 def main():
+    global DESIGN
     parser = argparse.ArgumentParser(description="level-5 triangle rate of the workload run")
     parser.add_argument("--log", type=Path, help="read this workload log instead of running the bench")
     parser.add_argument("--period", default="0.909", help="clk period in ns for the run")
@@ -131,7 +132,6 @@ def main():
     parser.add_argument("--selftest", action="store_true")
     parser.add_argument("--design", type=Path, default=DESIGN, help="design file naming the RTL and the bench")
     args = parser.parse_args()
-    global DESIGN
     DESIGN = args.design.resolve()
 
     log = args.log

@@ -157,6 +157,7 @@ def selftest(out, plusargs, jobs):
 
 
 def main():
+    global DESIGN
     parser = argparse.ArgumentParser(description="four-state check of the control outputs after reset")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "own_checks" / "xcheck")
     parser.add_argument("--direct", action="store_true", help="compile the RTL files with Icarus, not through Yosys")
@@ -164,7 +165,6 @@ def main():
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--design", type=Path, default=DESIGN, help="design file naming the RTL")
     args = parser.parse_args()
-    global DESIGN
     DESIGN = args.design.resolve()
 
     for tool in ("iverilog", "vvp", "yosys"):
