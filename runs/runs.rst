@@ -133,3 +133,11 @@ Runs
      - 0
      - 0 router markers, 0 beyond stock rules
      - 16,564 final
+   * - 16 ECO of release 1.3
+     - sign-off of the ECO (10 threads)
+     - +12.3 (SS, func)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0 router markers, 0 beyond stock rules
+     - 16,568 final

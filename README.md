@@ -8,23 +8,66 @@ and sends a conservative FP32 box for each node on a 256-bit stream to the box
 compressor in its notch. It is one flat block with ten SRAMs on the ASAP7 PDK,
 with the routing stack cut to M1 to M7, at 1.1 GHz.
 
-![routed layout, run 15: routing layers M2 to M7](runs/img/route_run15_small.png)
+![release 1.3 on release 1.2's layout, run 16: the 59 new cells ringed in red](runs/img/eco_run16_small.png)
 
-Release 1.2 cuts the block's power at unchanged function, rate and outline.
-Run 15 built it from a clean checkout of commit `e0d640a` (synthesis to
-detailed routing), and the ECO stage and the hand-off views were run again
-after `4c5d205` and `1dd9cfd` (a slew swap in the ECO, two fixes of own
-checks). The sign-off command gave:
+Release 1.3 makes the `ERRORS` register write-one-to-clear, so that a driver
+can restart the error counts without a core reset. It is made as an ECO on
+release 1.2's final routed database, which stays as it was and still builds
+and signs off: the RTL, model and bench changes are patches in `eco/` that
+make applies to copies, a functional patch found against the patched
+synthesis is edited into the database, and the ECO has its own sign-off
+configuration, `signoff/micromesh_bounds_errors.toml`, with the same locked
+limits, a `[frozen]` table against release 1.2's database and its own size
+targets. Release 1.2 has no spare cells, so the ECO adds and removes cells in
+the base layers and is not a metal-only change.
 
-    SIGNOFF PASS micromesh_bounds: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+Run 16 made the ECO on the build of release 1.2's run 15, whose stages were
+reused by their content keys (their inputs are unchanged), with `make errors`
+and `make signoff-errors RECORD=1` at 10 threads from commit `4b38fac`. The
+sign-off command on the ECO's configuration gave:
 
-`signoff run signoff/micromesh_bounds.toml --release` on the same build, which
-also compares the main figures with the `runs/signoff.csv` just written, gave:
+    SIGNOFF FAIL micromesh_bounds_errors (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record
 
-    SIGNOFF PASS micromesh_bounds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+Equivalence with the patched RTL's synthesis, the `rtl` check against the
+patched RTL, the frozen check, timing, DRC, LVS and the bench, coverage and
+mutants on the patched bench all passed. The one miss is the ECO's own size
+target for resized cells: 16 against at most 10, all LVT-to-RVT swaps by the
+hold step on paths that the ECO did not touch (see run 16). Of the own checks,
+the four-state reset check, throughput, SLVT share, M8 and M9 shapes and the
+utilisation of the L pass, and the scan shift check failed on chain balance
+(the two new `clk` registers went into one chain, 950 registers against 947).
+Both causes have been changed since run 16 (the hold step judges only the
+inputs that the edit's nets reach, and the new registers join the shortest
+chains of their clock); the ECO is not signed off until a run passes with
+them. Release 1.2's configuration last gave SIGNOFF PASS in run 15.
 
-Release 1.1 stays buildable from commit `1d213f2` (run 12), and release 1.0
-from `c47e151` (run 09).
+Release 1.2 stays buildable from commit `489b706` (run 15), and its own
+configuration signs it off as before; `make signoff` builds and signs off
+release 1.2 and then the ECO. Release 1.1 builds from `1d213f2` (run 12) and
+release 1.0 from `c47e151` (run 09).
+
+## Release 1.2 to 1.3
+
+| figure | release 1.2 (run 15) | release 1.3 (run 16) |
+|---|---|---|
+| cells added, removed, resized, moved (frozen check) | - | 59, 25, 16, 0 |
+| nets rerouted (frozen check) | - | 189 |
+| setup WNS func SS / TT / FF (ps) | +11.6 / +203.5 / +266.0 | +12.3 / +205.8 / +262.0 |
+| hold WNS func SS / TT / FF (ps) | +21.1 / +14.9 / +8.9 | +20.2 / +14.9 / +8.7 |
+| setup WNS shift SS / TT / FF (ps) | +7463.2 / +7614.5 / +7682.7 | +7465.4 / +7616.8 / +7685.0 |
+| hold WNS shift SS / TT / FF (ps) | +21.1 / +14.9 / +8.9 | +20.2 / +14.9 / +8.7 |
+| port registers from the mean clock arrival (ps, limit 45.5) | 39.1 | 40.5 |
+| clock skew, clock slew at TT (ps) | 99.7, 38.0 | 100.3, 38.4 |
+| power at SS on the workload (mW) | 54.02 | 54.03 |
+| static IR drop (%) | 2.15 | 2.15 |
+| cells placed, standard-cell area (um2) | 122529, 16564 | 122563, 16568 |
+| router violations, DRC beyond stock rules | 0, 0 | 0, 0 |
+
+The ECO adds 53 gates, 5 registers and a port buffer, removes 25 gates that
+the patch left without a load, and rewires 42 pins (the functional patch of
+`flow/eco_patch.py`). Every figure of release 1.2 is from run 15's sign-off
+report and every figure of release 1.3 from run 16's. Power and drop rest on
+the typical-only SRAM views and are estimates.
 
 ## Release 1.1 to 1.2
 
@@ -55,7 +98,7 @@ release's sign-off report:
 | flip-flops | 14,337 | 14,337 |
 | clock gates | 3 | 3 of the RTL and 1,031 leaf gates (90 gates of synthesis) |
 | registers behind a gate | 11,796 of 14,278 | 13,191 of 14,278 (5,070 behind the leaf gates) |
-| hold buffers | 7,731 by the flow logs (7,491 at the tree, 240 at global routing) | 1,714 by the flow logs (1,554 and 160); 3,322 cells named hold in the database |
+| hold buffers | 7,731 by the flow logs (7,491 at the tree, 240 at global routing), not counted in the database | 3,322 in the database by `make hold-count` (3,162 at the tree, 160 at global routing) |
 | clock-tree cells | 1,463 BUFx12 and 1,095 dummy loads | BUFx12 above the leaves, BUFx8 leaves of about 20 registers, no dummy loads |
 | cells placed, standard-cell area final | 137,884, 17,744 um2 | 122,529, 16,564 um2 |
 | setup WNS func SS / TT / FF | +13.7 / +191.1 / +254.2 ps | +11.6 / +203.5 / +266.0 ps |
@@ -65,7 +108,12 @@ release's sign-off report:
 | static IR drop VDD / VSS | 2.42 % / 2.39 % | 2.15 % / 2.04 % |
 
 The aim was at most 58.0 mW and at most half of release 1.1's hold buffers.
-Both are met. The clock skew and the port registers' distance from the mean
+Both are met. The tree's log reports 1,554 hold buffers where its hold pass
+left 3,162 in the database, because OpenROAD sets its count back to zero when
+it takes back a trial buffer (one take-back, `hold20563`, at line 700 of
+`4_1_cts.log`); `scripts/hold_count.py` matches the database to the logs step
+by step. Release 1.1's figure is from its logs alone and may be low for the
+same reason, which would only widen the margin. The clock skew and the port registers' distance from the mean
 arrival grew, since a gated register is clocked one gate delay after the free
 registers on its leaf.
 
@@ -103,26 +151,48 @@ Figures are from run 15 unless another source is named (records in `runs/`).
 
 ## Status
 
-The RTL is release 1.1's, frozen at commit `bdf12da`; release 1.2 changes
-synthesis, the clock tree, hold repair and the ECO only. The outline is fixed
-in `flow/floorplan.py`, and the floorplan step fails on a netlist that leaves
-the 50 to 54 % band (release 1.2 fills 50.1 %).
+Release 1.3's RTL is release 1.2's (frozen at `bdf12da`) with `eco/rtl.patch`
+applied to a copy; the files in `rtl/`, the locked bench and cases and the
+limits are unchanged. The outline, pins, placement and clock tree are release
+1.2's but for the ECO's cells, as the frozen check holds them.
 
-Closed for 1.2: power (54.0 mW against 58.0 mW), hold buffers (1,714 by the
-flow logs), hold at the scan inputs (the ECO's hold step judges one corner and
-mode per session, as sign-off does), and the views step keys the GDS and SPEF
-without their write times.
+Closed for 1.3: the `ERRORS` clear in the specification, the interface, the
+model, the bench (`errors` run, `e_clear` case) and a unit bench; the ECO's
+equivalence with the patched RTL; the frozen check (ports, pins, pin order,
+outline, placement and clock tree unchanged but for the listed cells); and the
+hold buffers of release 1.2 counted in the database by step (3,322).
 
 Open items:
 
+- `micromesh_bounds_errors:goals:cells_resized` and `scan_chains_errors` (rows
+  in `signoff/pending`): the two misses of run 16 described above.
 - `cell_count` (own row in `signoff/pending`): 120,979 cells after synthesis
-  (112,215 without buffers and ties) against the planned 50,000 and the 1.1
-  aim of 100,000; the locked ceiling is met.
-- Thinner clock margins: port registers 39.1 ps from the mean arrival (limit
-  45.5 ps), clock skew 99.7 ps and clock slew 38.0 ps at TT (limit 60 ps),
-  since gated registers are clocked one gate delay after the free ones.
-- The split counts 3,322 cells named `hold<N>` where the flow logs report
-  1,714 inserted hold buffers; the gap was not looked into.
+  (112,215 without buffers and ties) in release 1.2 against the planned 50,000
+  and the 1.1 aim of 100,000; the locked ceiling is met. The ECO adds 59 cells
+  and removes 25.
+- Items that need a change of the base layout and are not taken up by an
+  ECO: the BUFx10 with 100 loads on `front/scheduler/_09207_`, which release
+  1.2's ECO mends by an SLVT swap rather than by buffering at its cause; the
+  clock skew of 99.7 ps and the port registers 39.1 ps from the mean arrival
+  (limit 45.5 ps) of release 1.2; and no spare cells, so that a later change
+  can only be made in the base layers as this one was.
+- Clock slew 38.0 ps at TT (limit 60 ps) in release 1.2, since gated registers
+  are clocked one gate delay after the free ones.
+- The top-level bench cannot see from the ports at which edge the core takes a
+  request, so the rule for a count that lands at the clearing edge is checked
+  only by the unit bench `tests/unit/errors_clear_tb.sv` (`make unit-errors`).
+  The `errors` run does not test an APB reset during an `ERRORS` write, which
+  the documents leave open, nor a clear carried by the resend of `MODE`, which
+  cannot be seen.
+- The ECO's functional patch is found by simulation (`flow/eco_patch.py`,
+  32,768 vectors with carry, saturation and address patterns, then checked on
+  two fresh seeds and seen to fail on a planted fault); the proof is sign-off's
+  equivalence check. Its first version sampled the counters' carry chains in
+  one polarity only, and the check then found 18 registers different.
+- The router flags pins without an access point (DRT-1231) when it is run
+  again on release 1.2's final database, on nets that the ECO did not touch
+  and with no edit at all; the ECO takes the wires of each such net off and
+  routes again.
 - The mutants check still lists two survivors, which `make mutant-proofs`
   proves equivalent under assumptions that are stated and not proven at the
   top level.
@@ -142,8 +212,13 @@ Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`) and Python 3.
 
 | command | does |
 |---|---|
-| `make test` | the continuous-integration test: model self-test, the lock, design, bench, coverage and mutant checks, the equivalence checks against release 1.0 and their self-test, the mutant proofs, the power-split and stage-key self-tests, the flow through global placement, the floorplan check and `signoff run --early` on the globally placed database |
-| `make signoff` | every stage from a clean checkout to GDS, the hand-off views, `signoff run` and the project's own checks (`RECORD=1` writes `runs/signoff.csv`) |
+| `make test` | the continuous-integration test: model self-test, the lock, design, bench, coverage and mutant checks, the equivalence checks against release 1.0 and their self-test, the mutant proofs, the power-split and stage-key self-tests, the flow through global placement, the floorplan check and `signoff run --early` on the globally placed database, and for release 1.3 the patched model's self-test, the design, bench, coverage and mutant checks of the ECO configuration and the clear unit bench |
+| `make signoff` | every stage from a clean checkout to GDS, the hand-off views, `signoff run` and the project's own checks for release 1.2, and then the same for the ECO of release 1.3 (`RECORD=1` writes `runs/signoff.csv` for both) |
+| `make eco-sources` | copies of `rtl/`, `tb/`, `model/` and the cases in `build/eco/src`, with `eco/rtl.patch`, `eco/model.patch` and `eco/bench.patch` applied |
+| `make check-model-errors`, `make bench-errors`, `make unit-errors` | the patched model's self-test; `signoff run` of the ECO configuration on the patched RTL and bench (design, bench, coverage, mutants); the clear-timing unit bench and its six faulty copies |
+| `make errors-synth`, `errors-patch`, `errors-route`, `errors-timing`, `errors` | the ECO's stages into the `errors` variant: the patched RTL through the release's synthesis script, the functional patch against release 1.2's routed netlist, the edit placed into filler and routed, extraction and judging per corner and mode with hold repair, and the final report and GDS |
+| `make signoff-errors`, `make own-checks-errors` | the ECO's views (`build/views_errors`), `signoff run` of its configuration and its own checks (four-state reset, throughput, scan shift, SLVT share, M8 and M9 shapes, utilisation of the L) |
+| `make hold-count` | hold buffers in release 1.2's final database by the step that inserted them, against the flow logs (`make hold-count-selftest` plants wrong counts) |
 | `make check-model` | the reference model's self-test |
 | `make bench` | `signoff run ... --only lock,design,bench,coverage,mutants` |
 | `make equiv`, `make equiv-selftest` | each unit changed after release 1.0 against its 1.0 copy in `tests/equiv/release`, and the same checks fed a wrong edit, which must fail |
@@ -177,5 +252,6 @@ committed. Every result rebuilds from the committed files.
 | `model/` | the Python reference model and its self-test |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/`, `scripts/` | the flow configuration, hooks, floorplan generator, platform set-up, views and checks |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `signoff/` | the sign-off configurations of release 1.2 and of the ECO, the locked limits and the pending list |
+| `eco/` | release 1.3's patches of the RTL, the model and the bench (with the `errors` run, the `e_clear` case and the clear unit bench), its design file and its make stages |
 | `runs/` | the table of runs, a record of each run that decided something and `signoff.csv` |
