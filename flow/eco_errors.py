@@ -293,7 +293,9 @@ if pending:
 
 # clock and scan
 # each new flip-flop takes the clock leaf and the scan enable of the nearest flip-flop of its domain whose
-# clock is not gated, and follows it in its chain
+# clock is not gated, and follows it in its chain; two clk registers that follow neighbours of one chain
+# leave the chains two apart (run 16), and joining the shortest chains far away made the route stop again
+# on an access point and not converge (run 17)
 def clock_root(terminal):
     found = terminal.getNet()
     gated = False
@@ -321,94 +323,40 @@ for inst in block.getInsts():
 
 
 def link_end(flop):
-    # the scan input or scan-out port that the flip-flop's chain link reaches, through buffers and inverters
-    frontier = [flop.findITerm("QN").getNet()]
+    # the scan input or scan-out port that the flip-flop's chain link reaches, through its buffers
+    stack = [flop.findITerm("QN").getNet()]
     seen = set()
-    for _ in range(12):
-        following = []
-        for current in frontier:
-            if current is None or current.getName() in seen:
-                continue
-            seen.add(current.getName())
-            for terminal in current.getITerms():
-                owner = terminal.getInst()
-                if terminal.getMTerm().getName() == "SI" and owner.getMaster().getName().startswith("SDFH"):
-                    return terminal
-            for pin in current.getBTerms():
-                if pin.getName().startswith("scan_out"):
-                    return pin
-            for terminal in current.getITerms():
-                owner = terminal.getInst()
-                if terminal.isInputSignal() and owner.getMaster().getName().startswith(("HB", "BUF", "INV")):
-                    following.append(owner.findITerm("Y").getNet())
-        frontier = following
+    while stack:
+        current = stack.pop()
+        if current is None or current.getName() in seen:
+            continue
+        seen.add(current.getName())
+        for terminal in current.getITerms():
+            owner = terminal.getInst()
+            pin = terminal.getMTerm().getName()
+            if pin == "SI" and owner.getMaster().getName().startswith("SDFH"):
+                return terminal
+            if terminal.isInputSignal() and owner.getMaster().getName().startswith(("HB", "BUF")) and \
+                    owner.getName().startswith(("hold", "scan", "eco_scan")):
+                stack.append(owner.findITerm("Y").getNet())
+        for pin in current.getBTerms():
+            if pin.getName().startswith("scan_out"):
+                return pin
     return None
 
-
-def first_register(net):
-    # the register that a scan input port reaches, through buffers and inverters
-    frontier = [net]
-    seen = set()
-    for _ in range(12):
-        following = []
-        for current in frontier:
-            if current is None or current.getName() in seen:
-                continue
-            seen.add(current.getName())
-            for terminal in current.getITerms():
-                owner = terminal.getInst()
-                if terminal.getMTerm().getName() == "SI" and owner.getMaster().getName().startswith("SDFH"):
-                    return owner
-            for terminal in current.getITerms():
-                owner = terminal.getInst()
-                if terminal.isInputSignal() and owner.getMaster().getName().startswith(("HB", "BUF", "INV")):
-                    following.append(owner.findITerm("Y").getNet())
-        frontier = following
-    return None
-
-
-# chain of every scan flip-flop, walked from its scan input port
-chain = {}
-length = {}
-for port in block.getBTerms():
-    if not port.getName().startswith("scan_in["):
-        continue
-    number = int(port.getName()[8:-1])
-    current = first_register(port.getNet())
-    count = 0
-    while current is not None and current.getName() not in chain:
-        chain[current.getName()] = number
-        count += 1
-        end = link_end(current)
-        current = end.getInst() if isinstance(end, odb.dbITerm) else None
-    length[number] = count
-say("chains before the edit: " + " ".join("%d:%d" % item for item in sorted(length.items())))
 
 for inst, register in registers:
     x, y = inst.getLocation()
     domain = register["domain"]
-
-    def distance(other):
-        return abs(other.getLocation()[0] - x) + abs(other.getLocation()[1] - y)
-
-    # the clock leaf of the nearest free-running flip-flop of the domain
-    leaf = min((other for other, root in flops if root == domain), key=distance)
-
-    # the chain position after the nearest flip-flop of a shortest chain of the domain, so that the chains
-    # of a clock stay within one register of each other
-    domain_chains = {chain[other.getName()] for other, root in flops if root == domain and other.getName() in chain}
-    shortest = min(length[number] for number in domain_chains)
-    choices = sorted((distance(other), other.getName(), other) for other, root in flops
-                     if root == domain and length.get(chain.get(other.getName())) == shortest)
-    for gap, _, neighbour in choices:
+    choices = sorted((abs(other.getLocation()[0] - x) + abs(other.getLocation()[1] - y), other.getName(), other)
+                     for other, root in flops if root == domain)
+    for distance, _, neighbour in choices:
         end = link_end(neighbour)
         if isinstance(end, odb.dbITerm):
             break
     else:
         fail("no chain neighbour for " + inst.getName())
-    length[chain[neighbour.getName()]] += 1
-    chain[inst.getName()] = chain[neighbour.getName()]
-    connect(inst, "CLK", leaf.findITerm("CLK").getNet())
+    connect(inst, "CLK", neighbour.findITerm("CLK").getNet())
     connect(inst, "SE", neighbour.findITerm("SE").getNet())
     link = end.getNet()
     touched.add(link.getName())
@@ -416,9 +364,9 @@ for inst, register in registers:
     end.connect(inst.findITerm("QN").getNet())
     successor = end.getInst().getName()
     connect(inst, "SI", link)
-    say("%s clocked by %s (leaf of %s, %.2f um), chain %d after %s and before %s (%.2f um)" % (
-        inst.getName(), leaf.findITerm("CLK").getNet().getName(), leaf.getName(), distance(leaf) / 1000,
-        chain[inst.getName()], neighbour.getName(), successor, gap / 1000))
+    say("%s clocked by %s, scan after %s and before %s (%.2f um)" % (
+        inst.getName(), neighbour.findITerm("CLK").getNet().getName(), neighbour.getName(), successor,
+        distance / 1000))
 
 if arguments.edit_only:
     design.writeDb(arguments.output)
