@@ -141,3 +141,19 @@ Runs
      - 0
      - 0 router markers, 0 beyond stock rules
      - 16,568 final
+   * - 17 ECO scan joins to the short chains
+     - detailed route of the ECO (10 threads)
+     - not timed
+     -
+     -
+     - 0
+     - 83 router violations, stopped
+     - not finished
+   * - 18 ECO of release 1.3, hold judged on the edit
+     - sign-off of the ECO (10 threads)
+     - +12.3 (SS, func)
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0 router markers, 0 beyond stock rules
+     - 16,568 final

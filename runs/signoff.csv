@@ -24,10 +24,10 @@ micromesh_bounds_errors,core_area_um2,66664
 micromesh_bounds_errors,die_area_um2,68975.3
 micromesh_bounds_errors,excepted_endpoints,1868
 micromesh_bounds_errors,exceptions,18
-micromesh_bounds_errors,hold_slack_ns,0.008716
+micromesh_bounds_errors,hold_slack_ns,0.007719
 micromesh_bounds_errors,max_delays_ns,15.909
 micromesh_bounds_errors,period_ns,0.909
-micromesh_bounds_errors,power_mw,54.0276
+micromesh_bounds_errors,power_mw,54.0277
 micromesh_bounds_errors,setup_slack_ns,0.012346
 micromesh_bounds_errors,synth_cells,120997
 micromesh_bounds_errors,timed_endpoints,62687

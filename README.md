@@ -21,25 +21,30 @@ limits, a `[frozen]` table against release 1.2's database and its own size
 targets. Release 1.2 has no spare cells, so the ECO adds and removes cells in
 the base layers and is not a metal-only change.
 
-Run 16 made the ECO on the build of release 1.2's run 15, whose stages were
+Run 18 made the ECO on the build of release 1.2's run 15, whose stages were
 reused by their content keys (their inputs are unchanged), with `make errors`
-and `make signoff-errors RECORD=1` at 10 threads from commit `4b38fac`. The
-sign-off command on the ECO's configuration gave:
+and `make signoff-errors RECORD=1` at 10 threads from commit `2487f23`. The
+sign-off command on the ECO's configuration passed every check and failed only
+on a row of `signoff/pending` under which nothing failed any more (the resize
+target that run 16 had missed):
 
     SIGNOFF FAIL micromesh_bounds_errors (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record
+            fail pending/cells_resized: nothing fails under the pending row micromesh_bounds_errors:goals:cells_resized: remove the row
 
-Equivalence with the patched RTL's synthesis, the `rtl` check against the
-patched RTL, the frozen check, timing, DRC, LVS and the bench, coverage and
-mutants on the patched bench all passed. The one miss is the ECO's own size
-target for resized cells: 16 against at most 10, all LVT-to-RVT swaps by the
-hold step on paths that the ECO did not touch (see run 16). Of the own checks,
-the four-state reset check, throughput, SLVT share, M8 and M9 shapes and the
-utilisation of the L pass, and the scan shift check failed on chain balance
-(the two new `clk` registers went into one chain, 950 registers against 947).
-Both causes have been changed since run 16 (the hold step judges only the
-inputs that the edit's nets reach, and the new registers join the shortest
-chains of their clock); the ECO is not signed off until a run passes with
-them. Release 1.2's configuration last gave SIGNOFF PASS in run 15.
+The row was removed after the run, and a whole run without it had not ended
+when this was written, so the ECO is not yet signed off. Equivalence with the
+patched RTL's synthesis, the `rtl` check against the patched RTL, the frozen
+check (59 cells added, 25 removed, 0 resized, 0 moved, 189 nets rerouted,
+within the ECO's targets of 59, 25, 10, 0 and 250), timing in every corner and
+mode, DRC, LVS and the bench, coverage and mutants on the patched bench all
+passed. Of the own checks on the ECO's database, the four-state reset check,
+throughput, SLVT share, M8 and M9 shapes and the utilisation of the L pass,
+and the scan shift check fails on chain balance before it simulates: the two
+new `clk` registers follow their nearest neighbours into one chain (950
+registers against 947 and 948), and joining the two shortest chains instead
+made the ECO's route fail (run 17). Release 1.2's configuration last gave
+SIGNOFF PASS in run 15 and was not run again here; the `--release` run of the
+ECO's configuration was not made.
 
 Release 1.2 stays buildable from commit `489b706` (run 15), and its own
 configuration signs it off as before; `make signoff` builds and signs off
@@ -48,14 +53,14 @@ release 1.0 from `c47e151` (run 09).
 
 ## Release 1.2 to 1.3
 
-| figure | release 1.2 (run 15) | release 1.3 (run 16) |
+| figure | release 1.2 (run 15) | release 1.3 (run 18) |
 |---|---|---|
-| cells added, removed, resized, moved (frozen check) | - | 59, 25, 16, 0 |
+| cells added, removed, resized, moved (frozen check) | - | 59, 25, 0, 0 |
 | nets rerouted (frozen check) | - | 189 |
 | setup WNS func SS / TT / FF (ps) | +11.6 / +203.5 / +266.0 | +12.3 / +205.8 / +262.0 |
-| hold WNS func SS / TT / FF (ps) | +21.1 / +14.9 / +8.9 | +20.2 / +14.9 / +8.7 |
+| hold WNS func SS / TT / FF (ps) | +21.1 / +14.9 / +8.9 | +20.2 / +14.9 / +7.7 |
 | setup WNS shift SS / TT / FF (ps) | +7463.2 / +7614.5 / +7682.7 | +7465.4 / +7616.8 / +7685.0 |
-| hold WNS shift SS / TT / FF (ps) | +21.1 / +14.9 / +8.9 | +20.2 / +14.9 / +8.7 |
+| hold WNS shift SS / TT / FF (ps) | +21.1 / +14.9 / +8.9 | +20.2 / +14.9 / +7.7 |
 | port registers from the mean clock arrival (ps, limit 45.5) | 39.1 | 40.5 |
 | clock skew, clock slew at TT (ps) | 99.7, 38.0 | 100.3, 38.4 |
 | power at SS on the workload (mW) | 54.02 | 54.03 |
@@ -66,7 +71,9 @@ release 1.0 from `c47e151` (run 09).
 The ECO adds 53 gates, 5 registers and a port buffer, removes 25 gates that
 the patch left without a load, and rewires 42 pins (the functional patch of
 `flow/eco_patch.py`). Every figure of release 1.2 is from run 15's sign-off
-report and every figure of release 1.3 from run 16's. Power and drop rest on
+report and every figure of release 1.3 from run 18's. Run 16's figures differ
+from run 18's by 1.0 ps of hold at FF and by the 16 cells that its hold step
+resized. Power and drop rest on
 the typical-only SRAM views and are estimates.
 
 ## Release 1.1 to 1.2
@@ -119,7 +126,8 @@ registers on its leaf.
 
 ## Targets
 
-Figures are from run 15 unless another source is named (records in `runs/`).
+Figures are release 1.2's from run 15 unless another source is named (records
+in `runs/`); release 1.3's differ as the table above gives them.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -164,8 +172,11 @@ hold buffers of release 1.2 counted in the database by step (3,322).
 
 Open items:
 
-- `micromesh_bounds_errors:goals:cells_resized` and `scan_chains_errors` (rows
-  in `signoff/pending`): the two misses of run 16 described above.
+- `scan_chains_errors` (own row in `signoff/pending`): the `clk` scan chains
+  of the ECO run from 947 to 950 registers, so the scan shift check fails on
+  balance and does not simulate the chains with the new registers.
+- The ECO's configuration is not yet signed off by a whole run (see above),
+  and its `--release` run was not made.
 - `cell_count` (own row in `signoff/pending`): 120,979 cells after synthesis
   (112,215 without buffers and ties) in release 1.2 against the planned 50,000
   and the 1.1 aim of 100,000; the locked ceiling is met. The ECO adds 59 cells
