@@ -40,7 +40,13 @@ The frozen check gave 59 cells added, 25 removed, 0 resized, 0 moved and 189
 nets rerouted. Setup is +12.3 / +205.8 / +262.0 ps in func and hold +20.2 /
 +14.9 / +7.7 ps at SS / TT / FF; the port registers stand 40.5 ps from their
 mean clock arrival (limit 45.5 ps); power is 54.03 mW and the drop 2.15 %. The
-pending row of run 16's resize miss was removed after this run. The own checks
+pending row of run 16's resize miss was removed after this run, and a whole
+run of the sign-off command on the same build then gave:
+
+.. code-block:: text
+
+   SIGNOFF PASS micromesh_bounds_errors: 30 passed; not applicable: antenna, rebuilt, levels, faults
+ The own checks
 gave the same results as in run 16: the four-state reset check, throughput,
 SLVT share, M8 and M9 shapes and the utilisation of the L pass, and the scan
 shift check fails on the balance of the ``clk`` chains.

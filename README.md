@@ -31,8 +31,13 @@ target that run 16 had missed):
     SIGNOFF FAIL micromesh_bounds_errors (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record
             fail pending/cells_resized: nothing fails under the pending row micromesh_bounds_errors:goals:cells_resized: remove the row
 
-The row was removed after the run, and a whole run without it had not ended
-when this was written, so the ECO is not yet signed off. Equivalence with the
+With the row removed, a whole run of the sign-off command on the same build
+(`signoff run signoff/micromesh_bounds_errors.toml`, commit `12c8e96`), which
+also compared 19 figures with the `runs/signoff.csv` that run 18 wrote, gave:
+
+    SIGNOFF PASS micromesh_bounds_errors: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Equivalence with the
 patched RTL's synthesis, the `rtl` check against the patched RTL, the frozen
 check (59 cells added, 25 removed, 0 resized, 0 moved, 189 nets rerouted,
 within the ECO's targets of 59, 25, 10, 0 and 250), timing in every corner and
@@ -175,8 +180,7 @@ Open items:
 - `scan_chains_errors` (own row in `signoff/pending`): the `clk` scan chains
   of the ECO run from 947 to 950 registers, so the scan shift check fails on
   balance and does not simulate the chains with the new registers.
-- The ECO's configuration is not yet signed off by a whole run (see above),
-  and its `--release` run was not made.
+- The `--release` run of the ECO's configuration was not made.
 - `cell_count` (own row in `signoff/pending`): 120,979 cells after synthesis
   (112,215 without buffers and ties) in release 1.2 against the planned 50,000
   and the 1.1 aim of 100,000; the locked ceiling is met. The ECO adds 59 cells
