@@ -139,7 +139,8 @@ own-checks-errors:
 	status=0; \
 	$(PYTHON) scripts/xcheck.py --design eco/design.json --out build/own_checks/errors/xcheck || status=1; \
 	$(PYTHON) scripts/throughput.py --design eco/design.json --out build/own_checks/errors/throughput || status=1; \
-	$(PYTHON) scripts/scan_shift.py $(ERRORS_RESULTS)/6_final.v || status=1; \
+	$(PYTHON) scripts/scan_shift.py $(ERRORS_RESULTS)/6_final.v $(foreach register,$(errors_registers),--register '$(register)') \
+		|| status=1; \
 	$(PYTHON) scripts/slvt_share.py $(ERRORS_RESULTS)/6_final.v || status=1; \
 	$(PYTHON_EXE) scripts/gds_layers.py $(ERRORS_RESULTS)/6_final.gds || status=1; \
 	$(OPENROAD) -python -exit scripts/l_utilisation.py $(ERRORS_RESULTS)/6_final.odb || status=1; \

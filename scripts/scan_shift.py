@@ -430,10 +430,19 @@ class Design:
                 if label != "scan_en":
                     self.problems.append(f"{len(names)} {group} SE pins driven from {label}, first {shown(names[0])}")
 
-        # the stitch splits the clk registers into chains of equal length
+        # the stitch splits the clk registers into chains of equal length; a miss of the balance alone still
+        # leaves every chain to be shifted
         lengths = [len(entry["stages"]) for entry in self.chains[1:]]
+        self.balance = None
         if max(lengths) - min(lengths) > 1:
-            self.problems.append(f"clk chains run from {min(lengths)} to {max(lengths)} registers, more than one apart")
+            self.balance = f"clk chains run from {min(lengths)} to {max(lengths)} registers, more than one apart"
+
+    def position(self, name):
+        for entry in self.chains:
+            for place, index in enumerate(entry["stages"]):
+                if shown(self.netlist.instances[index]["name"]) == name:
+                    return f"chain {entry['chain']}, stage {place + 1} of {len(entry['stages'])} from scan_in"
+        return "on no chain"
 
     def trace_chain(self, chain):
         instances = self.netlist.instances
@@ -659,7 +668,7 @@ def prepare(path, models=None):
     return design, models
 
 
-def report(design, simulated, shift=None):
+def report(design, simulated, shift=None, registers=None):
     instances = design.netlist.instances
     print(f"netlist {design.netlist.path}: {len(instances)} instances, {len(design.scan)} scan flip-flops")
     kept = ", ".join(f"{count} {cell}" for cell, count in sorted(design.kept.items())) or "none"
@@ -686,6 +695,11 @@ def report(design, simulated, shift=None):
         print(f"chain {entry['chain']:2d}  {entry.get('clock', '-'):8s} {length:5d}  {result}")
     for problem in design.problems:
         print(f"FAIL {problem}")
+    if design.balance:
+        print(f"FAIL balance: {design.balance}")
+        passed = False
+    for name in registers or ():
+        print(f"register {name}: {design.position(name)}")
     return passed
 
 
@@ -697,7 +711,7 @@ def structure_fails(design):
     return bool(design.problems) or any(entry["problems"] for entry in design.chains)
 
 
-def check(argument, seed):
+def check(argument, seed, registers):
     design, models = prepare(load_netlist(argument))
     shift = None
     if not structure_fails(design):
@@ -707,7 +721,7 @@ def check(argument, seed):
         prune_builds()
     else:
         print("simulation skipped, the traced chains already fail")
-    return report(design, shift is not None, shift)
+    return report(design, shift is not None, shift, registers)
 
 
 # self-test
@@ -774,6 +788,37 @@ def plant_faults(design):
                                          and not any(entry["problems"] for entry in design.chains
                                                      if entry["chain"] not in (0, 5))),
     })
+    # one register moved from a shortest clk chain into a longest: the structure holds and every chain shifts,
+    # but the balance fails
+    lengths = {entry["chain"]: len(entry["stages"]) for entry in design.chains[1:]}
+    short = min(lengths, key=lambda chain: (lengths[chain], chain))
+    long = max(lengths, key=lambda chain: (lengths[chain], -chain))
+    moved = instances[stages[short][len(stages[short]) // 3]]
+    after = instances[stages[short][len(stages[short]) // 3 + 1]]
+    landing = instances[stages[long][len(stages[long]) // 3]]
+    output = verilog_name(moved["pins"][design.cells[moved["cell"]]["output"]])
+    faults.append({
+        "name": "balance",
+        "text": f"{shown(moved['name'])} moved from chain {short} into chain {long}",
+        "edits": [(after, "SI", verilog_name(moved["pins"]["SI"])), (moved, "SI", verilog_name(landing["pins"]["SI"])),
+                  (landing, "SI", output)],
+        "added": "",
+        "expect": lambda design, shift: (shift is not None and not design.problems and design.balance is not None
+                                         and not any(entry["problems"] for entry in design.chains)
+                                         and len(design.chains[short]["stages"]) == lengths[short] - 1
+                                         and len(design.chains[long]["stages"]) == lengths[long] + 1),
+    })
+
+    # a broken link in chain 9: the trace stops at the open scan input and nothing is simulated
+    broken = instances[stages[9][len(stages[9]) // 2]]
+    faults.append({
+        "name": "open_link",
+        "text": f"scan input of {shown(broken['name'])} (chain 9) left on an undriven net",
+        "edits": [(broken, "SI", "selftest_open")],
+        "added": "wire selftest_open;\n",
+        "expect": lambda design, shift: (shift is None and bool(design.chains[9]["problems"])
+                                         and "undriven" in " ".join(design.chains[9]["problems"])),
+    })
     return faults
 
 
@@ -830,6 +875,7 @@ def main():
                         help="gate-level netlist (.v), or a database (.odb) to write one from")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--selftest", action="store_true")
+    parser.add_argument("--register", action="append", help="print the chain and stage of this register")
     args = parser.parse_args()
 
     BUILD.mkdir(parents=True, exist_ok=True)
@@ -839,7 +885,7 @@ def main():
             passed = selftest(args.netlist, args.seed)
             print(f"SCAN SHIFT SELFTEST {'PASS' if passed else 'FAIL'}")
         else:
-            passed = check(args.netlist, args.seed)
+            passed = check(args.netlist, args.seed, args.register)
             print(f"took {time.time() - started_at:.0f} s")
             print(f"SCAN SHIFT {'PASS' if passed else 'FAIL'}")
     except CheckError as error:
