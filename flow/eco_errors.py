@@ -368,6 +368,185 @@ for inst, register in registers:
         inst.getName(), neighbour.findITerm("CLK").getNet().getName(), neighbour.getName(), successor,
         distance / 1000))
 
+
+# chain balance
+# both new clk registers join one chain, which then runs two registers longer than the shortest. Registers of
+# the long chain move over, one chain at a time, into a link of the neighbouring chain that passes within a few
+# microns of them. Only scan inputs are reconnected, so every link keeps its own hold buffers, and no cell moves.
+def is_register(inst):
+    return inst.getMaster().getName().startswith("SDFH")
+
+
+def link_target(start):
+    # the scan input or scan-out port that a net reaches, through buffers and inverters
+    frontier = [start]
+    seen = set()
+    for _ in range(12):
+        following = []
+        for current in frontier:
+            if current is None or current.getName() in seen:
+                continue
+            seen.add(current.getName())
+            for terminal in current.getITerms():
+                if terminal.getMTerm().getName() == "SI" and is_register(terminal.getInst()):
+                    return terminal
+            for pin in current.getBTerms():
+                if pin.getName().startswith("scan_out"):
+                    return pin
+            for terminal in current.getITerms():
+                owner = terminal.getInst()
+                if terminal.isInputSignal() and owner.getMaster().getName().startswith(("HB", "BUF", "INV")):
+                    following.append(owner.findITerm("Y").getNet())
+        frontier = following
+    return None
+
+
+def walk_chains():
+    chains = {}
+    for port in block.getBTerms():
+        if not port.getName().startswith("scan_in["):
+            continue
+        members = []
+        end = link_target(port.getNet())
+        while isinstance(end, odb.dbITerm) and len(members) < 5000:
+            members.append(end.getInst())
+            end = link_target(end.getInst().findITerm("QN").getNet())
+        if not isinstance(end, odb.dbBTerm) or end.getName() != "scan_out" + port.getName()[7:]:
+            fail("chain of %s does not end at its own scan output" % port.getName())
+        chains[int(port.getName()[8:-1])] = members
+    return chains
+
+
+centres = {}
+
+
+def centre(inst):
+    name = inst.getName()
+    if name not in centres:
+        box = inst.getBBox()
+        centres[name] = (box.xMin() + box.xMax()) // 2, (box.yMin() + box.yMax()) // 2
+    return centres[name]
+
+
+def span(first, second):
+    (x1, y1), (x2, y2) = centre(first), centre(second)
+    return abs(x1 - x2) + abs(y1 - y2)
+
+
+chains = walk_chains()
+clock_of = {number: ("apb_clk" if number == 0 else "clk") for number in chains}
+say("chains after the joins: " + " ".join("%d:%d" % (number, len(chains[number])) for number in sorted(chains)))
+BALANCE_REACH = 5000
+leaves_of = {}
+
+
+def leaf(inst):
+    name = inst.getName()
+    if name not in leaves_of:
+        leaves_of[name] = inst.findITerm("CLK").getNet().getName()
+    return leaves_of[name]
+
+
+settled = {inst.getName() for inst, _ in registers}
+moves = []
+
+
+def best_move(source, target):
+    # register of the source chain whose two neighbours join up, and the link of the target chain beside it
+    grid = {}
+    members = chains[target]
+    for index in range(len(members) - 1):
+        x, y = centre(members[index])
+        grid.setdefault((x // BALANCE_REACH, y // BALANCE_REACH), []).append(index)
+    best = None
+    for index in range(1, len(chains[source]) - 1):
+        before, moved, after = chains[source][index - 1:index + 2]
+        if {before.getName(), moved.getName(), after.getName()} & settled:
+            continue
+        x, y = centre(moved)
+        for cell in [(x // BALANCE_REACH + dx, y // BALANCE_REACH + dy) for dx in (-1, 0, 1) for dy in (-1, 0, 1)]:
+            for place_index in grid.get(cell, []):
+                upstream, downstream = members[place_index], members[place_index + 1]
+                if {upstream.getName(), downstream.getName()} & settled:
+                    continue
+                if span(upstream, moved) > BALANCE_REACH or span(moved, downstream) > BALANCE_REACH:
+                    continue
+                added = (span(before, after) + span(upstream, moved) + span(moved, downstream)
+                         - span(before, moved) - span(moved, after) - span(upstream, downstream))
+                # a register clocked from another leaf shifts hold on its new links
+                leaves = {leaf(inst) for inst in (upstream, moved, downstream, before, after)}
+                cost = added + 20000 * (len(leaves) - 1)
+                if best is None or cost < best[0]:
+                    best = (cost, index, place_index, added, len(leaves))
+    return best
+
+
+def move(source, target, found):
+    cost, index, place_index, added, leaf_count = found
+    before, moved, after = chains[source][index - 1:index + 2]
+    upstream, downstream = chains[target][place_index], chains[target][place_index + 1]
+    incoming = moved.findITerm("SI").getNet()
+    outgoing = after.findITerm("SI").getNet()
+    landing = downstream.findITerm("SI").getNet()
+    connect(after, "SI", incoming)
+    connect(moved, "SI", landing)
+    connect(downstream, "SI", outgoing)
+    chains[source].pop(index)
+    chains[target].insert(place_index + 1, moved)
+    settled.update(inst.getName() for inst in (before, moved, after, upstream, downstream))
+    moves.append(moved.getName())
+    say("scan: %s from chain %d (after %s) to chain %d between %s and %s, %.2f um of link added, %d clock leaves" % (
+        moved.getName(), source, before.getName(), target, upstream.getName(), downstream.getName(), added / 1000,
+        leaf_count))
+
+
+for domain in sorted(set(clock_of.values())):
+    numbers = [number for number in chains if clock_of[number] == domain]
+    for _ in range(4 * len(numbers)):
+        lengths = {number: len(chains[number]) for number in numbers}
+        longest = max(numbers, key=lambda number: (lengths[number], -number))
+        shortest = min(numbers, key=lambda number: (lengths[number], number))
+        if lengths[longest] - lengths[shortest] <= 1:
+            break
+        # cheapest path of moves from the longest chain to the shortest, each move between two chains that meet
+        options = {}
+        for source in numbers:
+            for target in numbers:
+                if source != target:
+                    found = best_move(source, target)
+                    if found is not None:
+                        options[(source, target)] = found
+        cost = {longest: 0}
+        previous = {}
+        open_chains = set(numbers)
+        while open_chains:
+            current = min(open_chains, key=lambda number: cost.get(number, float("inf")))
+            open_chains.discard(current)
+            if current not in cost or current == shortest:
+                break
+            for (source, target), found in options.items():
+                # a move can shorten the links, but every move counts, so that the path stays short
+                step = max(found[0], 0) + 1000
+                if source == current and cost[current] + step < cost.get(target, float("inf")):
+                    cost[target] = cost[current] + step
+                    previous[target] = source
+        if shortest not in cost:
+            fail("no chain of %s meets chain %d from chain %d" % (domain, shortest, longest))
+        path = [shortest]
+        while path[-1] != longest:
+            path.append(previous[path[-1]])
+        path.reverse()
+        # the move into the shortest chain first, so that every chain on the way is at most one longer
+        for source, target in reversed(list(zip(path, path[1:]))):
+            found = best_move(source, target)
+            if found is None:
+                fail("chains %d and %d no longer meet" % (source, target))
+            move(source, target, found)
+say("chains after the balance: " + " ".join("%d:%d" % (number, len(chains[number])) for number in sorted(chains)))
+lengths = [len(chains[number]) for number in chains if clock_of[number] == "clk"]
+if max(lengths) - min(lengths) > 1:
+    fail("clk chains still run from %d to %d registers" % (min(lengths), max(lengths)))
+
 if arguments.edit_only:
     design.writeDb(arguments.output)
     sys.exit(0)
@@ -459,6 +638,7 @@ figures["router_violations_elsewhere"] = foreign
 figures["fill_added"] = added_fill
 figures["cells_added"] = len(created) + len(registers)
 figures["fillers_removed"] = fillers_removed
+figures["scan_registers_moved"] = len(moves)
 figures["nets_removed"] = destroyed
 json.dump({"figures": figures, "log": log}, open(arguments.report, "w"), indent=1)
 say(json.dumps(figures))
