@@ -234,8 +234,14 @@ each one faults that it must catch.
      - a limit one below the measured worst, a missing stream, box writes
        delayed by extra register stages, a root write dropped
    * - ``scripts/scan_shift.py``
-     - shift simulation of the final netlist through each of the 16 chains
-     - chains cut or crossed in a copy of the netlist
+     - shift simulation of the final netlist through each of the 16 chains, and
+       the ``clk`` chains within one register of each other; a chain that is
+       open, looped or on the wrong clock stops the check before simulation,
+       and a balance miss alone fails it after every chain has been shifted
+     - chains cut or crossed, a stage bypassed, a falling-edge stage, a gate's
+       enable tied low, one register moved between chains (shifted, fails on
+       balance) and an open scan input (not shifted), each in a copy of the
+       netlist
    * - ``scripts/slvt_share.py``
      - SLVT cells at most 32 % of the standard cells of the final netlist (fill,
        tap, decap and macros not counted)
