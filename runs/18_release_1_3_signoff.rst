@@ -46,11 +46,29 @@ run of the sign-off command on the same build then gave:
 .. code-block:: text
 
    SIGNOFF PASS micromesh_bounds_errors: 30 passed; not applicable: antenna, rebuilt, levels, faults
- The own checks
-gave the same results as in run 16: the four-state reset check, throughput,
+
+The own checks gave the same results as in run 16: the four-state reset check, throughput,
 SLVT share, M8 and M9 shapes and the utilisation of the L pass, and the scan
 shift check fails on the balance of the ``clk`` chains.
 
 The scan chains stay as in run 16 (``clk`` chains 947 to 950), since joining
 the shortest chains made the route fail (run 17). The ``--release`` run of the
 ECO configuration was not made.
+
+The scan shift check of commit ``1527a24``, which shifts every chain whose
+only fault is the balance, was run again on this run's final netlist
+(``scripts/scan_shift.py`` with ``--register`` for the five new registers).
+All 16 chains shifted and passed (55 registers on ``apb_clk``, 947 to 950 on ``clk``), and
+the check failed on the balance alone:
+
+.. code-block:: text
+
+   chain  1  clk        947  pass (inverting, 91 buffers, 0 inverters)
+   chain 12  clk        950  pass (true, 51 buffers, 0 inverters)
+   FAIL balance: clk chains run from 947 to 950 registers, more than one apart
+   register apb_side/held_clear_dropped$_DFFE_PP_: chain 0, stage 18 of 55 from scan_in
+   register apb_side/held_clear_malformed$_DFFE_PP_: chain 0, stage 28 of 55 from scan_in
+   register apb_side/write_clear_dropped$_DFF_P_: chain 0, stage 27 of 55 from scan_in
+   register core_side/clear_dropped$_SDFF_PP0_: chain 12, stage 42 of 950 from scan_in
+   register core_side/clear_malformed$_SDFF_PP0_: chain 12, stage 49 of 950 from scan_in
+   SCAN SHIFT FAIL

@@ -157,3 +157,11 @@ Runs
      - 0
      - 0 router markers, 0 beyond stock rules
      - 16,568 final
+   * - 19 ECO scan chains rebalanced
+     - sign-off of the ECO (10 threads)
+     - +12.4 (SS, func)
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0 router markers, 0 beyond stock rules
+     - 16,568 final
