@@ -22,13 +22,18 @@ clear are cleared with them. The interface document gives the cycle rules.
 
 The change is an ECO on release 1.2's layout. The pins, the LEF abstract and
 the output pin order are release 1.2's; the views are written again from the
-ECO's database. In the timing models of run 16, ``apb_pwdata[16]``, which
-release 1.2 did not read, has setup and hold arcs against ``apb_clk``, and the
-APB input arcs as a group span 29 to 332 ps of setup and -89 to -2 ps of hold
-at SS (74 to 278 ps and -89 to -7 ps in release 1.2), since the new bit and the
-decode of an ``ERRORS`` write now reach registers. Every other group of arcs in
-the table below moves by 5 ps or less. The integration figures below are
-release 1.1's and 1.2's unless a release 1.3 run is named.
+ECO's database. In the timing models of run 19, whose database is the one
+released, ``apb_pwdata[16]``, which release 1.2 did not read, has setup and
+hold arcs against ``apb_clk``, and the APB input arcs as a group span 30 to
+333 ps of setup and -89 to -3 ps of hold at SS, 15 to 227 ps and -58 to 5 ps at
+TT, and 7 to 172 ps and -38 to 10 ps at FF (74 to 278 ps and -89 to -7 ps at SS
+in release 1.2), since the new bit and the decode of an ``ERRORS`` write now
+reach registers. Every other group of arcs in the table below moves by 5 ps or
+less. The ECO adds three registers to chain 0, which then holds 55 registers,
+and two to the ``clk`` chains, which it rebalances so that each of chains 1
+to 15 holds 948, so a full load takes 948 shift cycles as before. The
+integration figures below are release 1.1's and 1.2's unless a release 1.3 run
+is named.
 
 Views
 =====

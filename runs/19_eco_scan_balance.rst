@@ -74,7 +74,7 @@ scan shift check then shifted all 16 chains:
      - 233
    * - setup WNS func SS / TT / FF (ps)
      - +12.3 / +205.8 / +262.0
-     - +12.4 / +205.8 / +271.8
+     - +12.4 / +205.8 / +262.2
    * - hold WNS SS / TT / FF (ps)
      - +20.2 / +14.9 / +7.7
      - +20.2 / +14.9 / +7.7

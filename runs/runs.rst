@@ -165,3 +165,19 @@ Runs
      - 0
      - 0 router markers, 0 beyond stock rules
      - 16,568 final
+   * - 20 clean rebuild of releases 1.2 and 1.3
+     - sign-off of release 1.2 (fails on slew), ECO route (stopped)
+     - +11.9 (SS, func, release 1.2)
+     - 0
+     - +9.0 (FF, release 1.2)
+     - 0
+     - release 1.2: 0 router markers, 0 beyond stock rules; ECO: 277 router violations
+     - 16,564 final (release 1.2)
+   * - 21 release run of release 1.3
+     - ``signoff run --release`` on runs 15 and 19
+     - +12.4 (SS, func)
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0 router markers, 0 beyond stock rules
+     - 16,568 final
