@@ -8,66 +8,56 @@ and sends a conservative FP32 box for each node on a 256-bit stream to the box
 compressor in its notch. It is one flat block with ten SRAMs on the ASAP7 PDK,
 with the routing stack cut to M1 to M7, at 1.1 GHz.
 
-![release 1.3 on release 1.2's layout, run 16: the 59 new cells ringed in red](runs/img/eco_run16_small.png)
+![release 1.3 on release 1.2's layout, run 21's database: the 59 new cells ringed in red](runs/img/eco_run16_small.png)
 
 Release 1.3 makes the `ERRORS` register write-one-to-clear, so that a driver
 can restart the error counts without a core reset. It is made as an ECO on
-release 1.2's final routed database, which stays as it was and still builds
-and signs off: the RTL, model and bench changes are patches in `eco/` that
-make applies to copies, a functional patch found against the patched
-synthesis is edited into the database, and the ECO has its own sign-off
-configuration, `signoff/micromesh_bounds_errors.toml`, with the same locked
-limits, a `[frozen]` table against release 1.2's database and its own size
-targets. Release 1.2 has no spare cells, so the ECO adds and removes cells in
-the base layers and is not a metal-only change.
+release 1.2's final routed database, which stays as it was: the RTL, model and
+bench changes are patches in `eco/` that make applies to copies, a functional
+patch found against the patched synthesis is edited into the database, and the
+ECO has its own sign-off configuration, `signoff/micromesh_bounds_errors.toml`,
+with the same locked limits, a `[frozen]` table against release 1.2's database
+and its own size targets. Release 1.2 has no spare cells, so the ECO adds and
+removes cells in the base layers and is not a metal-only change.
 
-Run 18 made the ECO on the build of release 1.2's run 15, whose stages were
-reused by their content keys (their inputs are unchanged), with `make errors`
-and `make signoff-errors RECORD=1` at 10 threads from commit `2487f23`. The
-sign-off command on the ECO's configuration passed every check and failed only
-on a row of `signoff/pending` under which nothing failed any more (the resize
-target that run 16 had missed):
-
-    SIGNOFF FAIL micromesh_bounds_errors (not signed off): 28 passed; failed: goals; not applicable: antenna, rebuilt, levels, faults, record
-            fail pending/cells_resized: nothing fails under the pending row micromesh_bounds_errors:goals:cells_resized: remove the row
-
-With the row removed, a whole run of the sign-off command on the same build
-(`signoff run signoff/micromesh_bounds_errors.toml`, commit `12c8e96`), which
-also compared 19 figures with the `runs/signoff.csv` that run 18 wrote, gave:
+Release 1.3 builds from commit `c0b7132`. Its release run, run 21,
+`signoff run signoff/micromesh_bounds_errors.toml --release` on release 1.2's
+databases of run 15 and the ECO's databases of run 19, whose stages all match
+that commit by their content keys, gave:
 
     SIGNOFF PASS micromesh_bounds_errors: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Equivalence with the
-patched RTL's synthesis, the `rtl` check against the patched RTL, the frozen
-check (59 cells added, 25 removed, 0 resized, 0 moved, 189 nets rerouted,
-within the ECO's targets of 59, 25, 10, 0 and 250), timing in every corner and
-mode, DRC, LVS and the bench, coverage and mutants on the patched bench all
-passed. Of the own checks on the ECO's database, the four-state reset check,
-throughput, SLVT share, M8 and M9 shapes and the utilisation of the L pass,
-and the scan shift check fails on chain balance before it simulates: the two
-new `clk` registers follow their nearest neighbours into one chain (950
-registers against 947 and 948), and joining the two shortest chains instead
-made the ECO's route fail (run 17). Release 1.2's configuration last gave
-SIGNOFF PASS in run 15 and was not run again here; the `--release` run of the
-ECO's configuration was not made.
+The own checks on that database all pass, with the scan shift through all 16
+chains (55 registers on `apb_clk`, 948 on each `clk` chain). Release 1.2's own
+configuration gave SIGNOFF PASS on run 15's database.
 
-Release 1.2 stays buildable from commit `489b706` (run 15), and its own
-configuration signs it off as before; `make signoff` builds and signs off
-release 1.2 and then the ECO. Release 1.1 builds from `1d213f2` (run 12) and
-release 1.0 from `c47e151` (run 09).
+Release 1.3 is not signed off from a clean checkout. The rebuild of run 20
+(`make signoff RECORD=1`, 10 threads, from an empty `build/`) did not repeat run
+15's routes: global routing printed the same log but wrote guides that differ
+in 21 lines, and detailed routing then differed throughout. In that rebuild
+the 100-load net of the scheduler came out on more M2 and M3, release 1.2
+failed the slew limit on it (370 to 400 ps against 320 ps, where run 15 read
+302 to 319 ps), and the ECO's router stopped twice on a pin without an access
+point and ended with 277 violations. Both stand as own rows in
+`signoff/pending`, and the release goes on from the best routed database.
+
+Release 1.2 stays buildable from commit `489b706` (run 15), release 1.1 from
+`1d213f2` (run 12) and release 1.0 from `c47e151` (run 09). `make signoff`
+builds and signs off release 1.2 and then the ECO.
 
 ## Release 1.2 to 1.3
 
-| figure | release 1.2 (run 15) | release 1.3 (run 18) |
+| figure | release 1.2 (run 15) | release 1.3 (run 21) |
 |---|---|---|
 | cells added, removed, resized, moved (frozen check) | - | 59, 25, 0, 0 |
-| nets rerouted (frozen check) | - | 189 |
-| setup WNS func SS / TT / FF (ps) | +11.6 / +203.5 / +266.0 | +12.3 / +205.8 / +262.0 |
+| nets rerouted (frozen check, target 250) | - | 233 |
+| `clk` scan chains (registers) | 947 to 948 | 948 |
+| setup WNS func SS / TT / FF (ps) | +11.6 / +203.5 / +266.0 | +12.4 / +205.8 / +262.2 |
 | hold WNS func SS / TT / FF (ps) | +21.1 / +14.9 / +8.9 | +20.2 / +14.9 / +7.7 |
 | setup WNS shift SS / TT / FF (ps) | +7463.2 / +7614.5 / +7682.7 | +7465.4 / +7616.8 / +7685.0 |
 | hold WNS shift SS / TT / FF (ps) | +21.1 / +14.9 / +8.9 | +20.2 / +14.9 / +7.7 |
 | port registers from the mean clock arrival (ps, limit 45.5) | 39.1 | 40.5 |
-| clock skew, clock slew at TT (ps) | 99.7, 38.0 | 100.3, 38.4 |
+| clock skew, clock slew at TT (ps) | 99.7, 38.0 | 100.3, 38.3 |
 | power at SS on the workload (mW) | 54.02 | 54.03 |
 | static IR drop (%) | 2.15 | 2.15 |
 | cells placed, standard-cell area (um2) | 122529, 16564 | 122563, 16568 |
@@ -75,11 +65,46 @@ release 1.0 from `c47e151` (run 09).
 
 The ECO adds 53 gates, 5 registers and a port buffer, removes 25 gates that
 the patch left without a load, and rewires 42 pins (the functional patch of
-`flow/eco_patch.py`). Every figure of release 1.2 is from run 15's sign-off
-report and every figure of release 1.3 from run 18's. Run 16's figures differ
-from run 18's by 1.0 ps of hold at FF and by the 16 cells that its hold step
-resized. Power and drop rest on
-the typical-only SRAM views and are estimates.
+`flow/eco_patch.py`). To keep the `clk` scan chains within one register of
+each other, it then moves 15 existing registers one chain over, each into a
+link of the next chain that passes within 5 um, by reconnecting scan inputs
+only (run 19). Every figure of release 1.2 is from run 15's sign-off report
+and every figure of release 1.3 from run 21's. Power and drop rest on the
+typical-only SRAM views and are estimates.
+
+What release 1.3 closes:
+
+- `ERRORS` write-one-to-clear in the specification, interface, model, bench
+  (`errors` run, `e_clear` case) and a unit bench, with the ECO proven
+  equivalent to the patched RTL.
+- The frozen check: ports, pins, pin order, outline, placement and clock tree
+  of release 1.2 unchanged but for the listed cells, within the ECO's targets.
+- Scan chain balance of the ECO (runs 16 to 18 left the `clk` chains at 947 to
+  950); the scan shift check now shifts every chain whose only fault is the
+  balance (run 19).
+- The `--release` run of the ECO's configuration (run 21).
+
+What stays open:
+
+- The rebuild from a clean checkout (run 20): global routing does not repeat
+  at a fixed thread count, release 1.2 then missed its slew limit on the
+  100-load net, and the ECO's route did not converge on that database
+  (`rebuild_release_1_2`, `rebuild_eco_route`).
+- The BUFx10 with 100 loads on `front/scheduler/net17758` in release 1.2, which
+  its ECO mends by an SLVT swap rather than by splitting the net; a larger
+  driver does not help, since the wire sets the slew.
+- Clock skew of 99.7 ps and the port registers 39.1 ps from the mean arrival
+  (limit 45.5 ps) in release 1.2, since a gated register is clocked one gate
+  delay after the free ones on its leaf.
+- No spare cells, so that a later change, like this one, can only be made in
+  the base layers.
+- `cell_count` (own row): 120,979 cells after synthesis against the planned
+  50,000; the locked ceiling is met.
+- Two mutants survive the bench and are proven equivalent only under stated
+  assumptions (`make mutant-proofs`).
+- The rule for a count that lands at the clearing edge is checked only by the
+  unit bench `tests/unit/errors_clear_tb.sv`, since the ports do not show at
+  which edge the core takes a request.
 
 ## Release 1.1 to 1.2
 
@@ -136,7 +161,7 @@ in `runs/`); release 1.3's differ as the table above gives them.
 
 | target | required | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | run 15 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release 1.3 SIGNOFF PASS, 30 checks with `--release`; not from a clean checkout | runs 15, 21 and 20 |
 | setup WNS, func, SS / TT / FF | >= 0 | +11.6 / +203.5 / +266.0 ps | run 15 |
 | hold WNS, func, SS / TT / FF | >= 0 | +21.1 / +14.9 / +8.9 ps | run 15 |
 | setup WNS, shift, SS / TT / FF | >= 0 | +7,463 / +7,615 / +7,683 ps; hold as func | run 15 |
@@ -155,7 +180,7 @@ in `runs/`); release 1.3's differ as the table above gives them.
 | triangle_cycles x lanes | <= 1,536 | 510 x 3 = 1,530 | testbench `workload`, `scripts/throughput.py` |
 | root box after the last input beat | <= 44 cycles | 36 | `scripts/root_latency.py` |
 | latency through an idle block | 39 + 6 N cycles, exactly | met for 16 triangles of levels 0 to 5 | testbench `latency` |
-| scan chains shift | all 16, gated registers in the chains | all 16 (52 registers on `apb_clk`, 947 or 948 on `clk`) | run 15, `scripts/scan_shift.py` |
+| scan chains shift | all 16, gated registers in the chains | all 16 (52 registers on `apb_clk`, 947 or 948 on `clk`); release 1.3 all 16 (55, and 948 on each `clk` chain) | runs 15 and 19, `scripts/scan_shift.py` |
 | control outputs known after reset (four-state) | all | all | run 15, `scripts/xcheck.py` |
 | mutants caught | 85 % of 30, 70 % of 20 control | 28 of 30, 20 of 20; the other two proven equivalent under stated assumptions | run 15, `make mutant-proofs` |
 | line and branch coverage | 90 % | 99.6 %, 97.7 % | run 15 |
@@ -169,36 +194,9 @@ applied to a copy; the files in `rtl/`, the locked bench and cases and the
 limits are unchanged. The outline, pins, placement and clock tree are release
 1.2's but for the ECO's cells, as the frozen check holds them.
 
-Closed for 1.3: the `ERRORS` clear in the specification, the interface, the
-model, the bench (`errors` run, `e_clear` case) and a unit bench; the ECO's
-equivalence with the patched RTL; the frozen check (ports, pins, pin order,
-outline, placement and clock tree unchanged but for the listed cells); and the
-hold buffers of release 1.2 counted in the database by step (3,322).
+Release 1.3's closed and open items are listed under the table above. Further
+notes on the work:
 
-Open items:
-
-- `scan_chains_errors` (own row in `signoff/pending`): the `clk` scan chains
-  of the ECO run from 947 to 950 registers, so the scan shift check fails on
-  balance and does not simulate the chains with the new registers.
-- The `--release` run of the ECO's configuration was not made.
-- `cell_count` (own row in `signoff/pending`): 120,979 cells after synthesis
-  (112,215 without buffers and ties) in release 1.2 against the planned 50,000
-  and the 1.1 aim of 100,000; the locked ceiling is met. The ECO adds 59 cells
-  and removes 25.
-- Items that need a change of the base layout and are not taken up by an
-  ECO: the BUFx10 with 100 loads on `front/scheduler/_09207_`, which release
-  1.2's ECO mends by an SLVT swap rather than by buffering at its cause; the
-  clock skew of 99.7 ps and the port registers 39.1 ps from the mean arrival
-  (limit 45.5 ps) of release 1.2; and no spare cells, so that a later change
-  can only be made in the base layers as this one was.
-- Clock slew 38.0 ps at TT (limit 60 ps) in release 1.2, since gated registers
-  are clocked one gate delay after the free ones.
-- The top-level bench cannot see from the ports at which edge the core takes a
-  request, so the rule for a count that lands at the clearing edge is checked
-  only by the unit bench `tests/unit/errors_clear_tb.sv` (`make unit-errors`).
-  The `errors` run does not test an APB reset during an `ERRORS` write, which
-  the documents leave open, nor a clear carried by the resend of `MODE`, which
-  cannot be seen.
 - The ECO's functional patch is found by simulation (`flow/eco_patch.py`,
   32,768 vectors with carry, saturation and address patterns, then checked on
   two fresh seeds and seen to fail on a planted fault); the proof is sign-off's
@@ -206,17 +204,25 @@ Open items:
   one polarity only, and the check then found 18 registers different.
 - The router flags pins without an access point (DRT-1231) when it is run
   again on release 1.2's final database, on nets that the ECO did not touch
-  and with no edit at all; the ECO takes the wires of each such net off and
-  routes again.
-- The mutants check still lists two survivors, which `make mutant-proofs`
-  proves equivalent under assumptions that are stated and not proven at the
-  top level.
+  and with no edit at all. The ECO takes the wires of each such net off and
+  routes again. One such stop was followed by a clean route in runs 16, 18 and
+  19; after a second stop the next call did not converge (runs 17 and 20),
+  and each call of the router routes the 23 clock nets with the tree's
+  non-default rule again.
+- The `errors` run does not test an APB reset during an `ERRORS` write, which
+  the documents leave open, nor a clear carried by the resend of `MODE`, which
+  cannot be seen.
+- Clock slew 38.0 ps at TT (limit 60 ps) in release 1.2, since gated registers
+  are clocked one gate delay after the free ones.
 - `flow/floorplan.py --selftest` keeps a band test that the 1.2 netlist no
   longer fails; `make floorplan-selftest` runs `flow/floorplan_selftest.py`
   instead, and the old test stays until the file changes for a floorplan
   reason, since it keys the floorplan stage.
 - The kit's technology LEF has its OVERLAP layer commented out, so the top
   level must enable it to read the L of the abstract.
+- The hold buffers of release 1.2 are counted in the database by step
+  (`make hold-count`: 3,322, of which 3,162 at the tree and 160 at global
+  routing).
 
 ## Building and testing
 
