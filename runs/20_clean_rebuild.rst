@@ -9,7 +9,8 @@ clone was then brought to ``2d1beae``, which changes none of release 1.2's
 inputs, and ``make signoff RECORD=1 FLOW_CORES=10`` skipped every release 1.2
 stage on its content key, wrote the views, ran the sign-off command and the own
 checks on release 1.2, and went on to the ECO. It ended after 3,589 s on a
-failed ECO route. Release 1.2's flow took 80 minutes to its ECO stage.
+failed ECO route. Release 1.2's flow, its ECO stage included, took 80
+minutes beside other runs.
 
 Release 1.2 does not repeat run 15
 ==================================
