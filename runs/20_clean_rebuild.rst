@@ -121,5 +121,19 @@ M2 to M4 around the new cells and on nets near them. It is the failure of run
 stopped there, and its sign-off did not run (``rebuild_eco_route`` in
 ``signoff/pending``).
 
+To tell the router's state from the layout, the route was made again on this
+database with a copy of ``flow/eco_errors.py`` (commit ``c0b7132``) changed in
+two ways: a list of nets whose wires are taken off before the route, and one
+call of the router for each process, so that every attempt starts from the
+edited database as written. With ``net18614`` listed, the router stopped on
+``net18675`` again. With both listed, a fresh process routed clean in four
+iterations (399, 120, 94 and 0 violations), with 167 nets routed. The stuck
+pins are therefore not the cause. A call of the router that follows a stopped
+call in the same process starts from a worse state, as in run 17, where the
+third call also started from more violations than the second. Routing each
+attempt in a process of its own, with the nets of every earlier stop taken
+off, is the next change to the ECO's route. It was not made here, since it
+would change the release's route on run 15's database as well.
+
 Release 1.3 is therefore released from run 15's release 1.2 and run 19's ECO,
 whose stages match the release commit by content key (run 21).
