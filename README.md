@@ -41,9 +41,10 @@ failed the slew limit on it (370 to 400 ps against 320 ps, where run 15 read
 point and ended with 277 violations. Both stand as own rows in
 `signoff/pending`, and the release goes on from the best routed database.
 
-Release 1.2 stays buildable from commit `489b706` (run 15), release 1.1 from
-`1d213f2` (run 12) and release 1.0 from `c47e151` (run 09). `make signoff`
-builds and signs off release 1.2 and then the ECO.
+Release 1.2's sources and scripts are those of commit `489b706` (run 15),
+release 1.1's those of `1d213f2` (run 12) and release 1.0's those of `c47e151`
+(run 09). `make signoff` builds release 1.2 and then the ECO, and runs the
+sign-off command and the own checks on each.
 
 ## Release 1.2 to 1.3
 
