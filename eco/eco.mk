@@ -69,12 +69,19 @@ errors-patch: errors-synth
 # the edit on the final database of release 1.2, placed into filler and routed
 errors-route_inputs = flow/eco_errors.py
 errors-route_results = $(ERRORS_RESULTS)/6_0_routed.odb $(ERRORS_WORK)/edit.json $(ERRORS_WORK)/nets.txt
-errors-route_command = mkdir -p $(ERRORS_RESULTS) $(ERRORS_LOGS) \
-	&& $(OPENROAD) -python -exit flow/eco_errors.py --odb $(ECO_RESULTS)/6_final.odb --patch $(ERRORS_WORK)/patch.json \
-		--output $(ERRORS_RESULTS)/6_0_routed.odb --report $(ERRORS_WORK)/edit.json --drc $(ERRORS_WORK)/drc.rpt \
-		--nets $(ERRORS_WORK)/nets.txt \
-		--threads $(FLOW_CORES) > $(ERRORS_LOGS)/6_0_route.log 2>&1 \
-	|| { tail -20 $(ERRORS_LOGS)/6_0_route.log; exit 1; }
+# each attempt starts again from release 1.2's database; exit 3 lists a stuck net for the next attempt
+errors-route_command = mkdir -p $(ERRORS_RESULTS) $(ERRORS_LOGS) && rm -f $(ERRORS_WORK)/stuck.txt \
+	&& for attempt in 1 2 3 4 5 6; do \
+		$(OPENROAD) -python -exit flow/eco_errors.py --odb $(ECO_RESULTS)/6_final.odb --patch $(ERRORS_WORK)/patch.json \
+			--output $(ERRORS_RESULTS)/6_0_routed.odb --report $(ERRORS_WORK)/edit.json --drc $(ERRORS_WORK)/drc.rpt \
+			--nets $(ERRORS_WORK)/nets.txt --stuck $(ERRORS_WORK)/stuck.txt \
+			--threads $(FLOW_CORES) > $(ERRORS_LOGS)/6_0_route_$$attempt.log 2>&1; \
+		status=$$?; grep -h "^eco_errors: .*\(stopped\|listed\|taken off, as\|router violations\)" \
+			$(ERRORS_LOGS)/6_0_route_$$attempt.log; \
+		test $$status = 3 || break; \
+	done \
+	&& cp $(ERRORS_LOGS)/6_0_route_$$attempt.log $(ERRORS_LOGS)/6_0_route.log \
+	&& { test $$status = 0 || { tail -20 $(ERRORS_LOGS)/6_0_route_$$attempt.log; exit 1; }; }
 
 errors-route: errors-patch
 	$(ERRORS_STAGE)

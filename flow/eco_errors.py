@@ -1,5 +1,6 @@
 import argparse
 import json
+import os
 import re
 import sys
 
@@ -15,6 +16,8 @@ parser.add_argument("--drc", required=True)
 parser.add_argument("--nets", required=True, help="list of the nets that the edit touched, for the hold step")
 parser.add_argument("--threads", type=int, default=8)
 parser.add_argument("--edit-only", action="store_true", help="write the edited database before routing")
+parser.add_argument("--stuck", required=True,
+                    help="nets of pins without an access point in earlier attempts, one a line; a stop adds one")
 arguments = parser.parse_args()
 
 tech = Tech()
@@ -570,30 +573,36 @@ for inst in list(block.getInsts()):
                        inst.getPlacementStatus()))
         odb.dbInst_destroy(inst)
 say("%d filler and decap cells taken off for the route" % len(filled))
+# the router can stop on a pin without an access point on a net that was not touched (DRT-1231). Its net's
+# wires are taken off too, in a new process from the start: a second call of the router in the same process
+# starts from a worse state and did not converge (runs 17 and 20)
+stuck_nets = open(arguments.stuck).read().split() if os.path.exists(arguments.stuck) else []
+for name in stuck_nets:
+    found = block.findNet(name)
+    if found is None or found.getWire() is None:
+        fail("no wire to take off on " + name)
+    odb.dbWire_destroy(found.getWire())
+    rerouted += 1
+    say("wires of %s taken off, as an earlier attempt stopped on it" % name)
 tcl("global_route -end_incremental")
 
-# the router can stop on a pin without an access point on a net that was not touched (DRT-1231); that net's
-# wires are taken off too and the route is run again
-for attempt in range(6):
-    transcript = "%s.%d.log" % (arguments.drc, attempt)
-    message = design.evalTclString(
-        "if {[catch {tee -file %s {detailed_route -output_drc %s -droute_end_iter 64 -verbose 1}} message]} "
-        "{set message} else {set message routed}" % (transcript, arguments.drc))
-    if message == "routed":
-        break
+transcript = "%s.%d.log" % (arguments.drc, len(stuck_nets))
+message = design.evalTclString(
+    "if {[catch {tee -file %s {detailed_route -output_drc %s -droute_end_iter 64 -verbose 1}} message]} "
+    "{set message} else {set message routed}" % (transcript, arguments.drc))
+if message != "routed":
     say("detailed route stopped: %s" % message)
     stuck = re.search(r"Pin (\S+) does not have access point", open(transcript).read())
     if stuck is None:
         fail("detailed route failed")
     instance_name, pin = stuck.group(1).rsplit("/", 1)
     terminal = instance(instance_name).findITerm(pin)
-    if terminal is None or terminal.getNet() is None or terminal.getNet().getWire() is None:
-        fail("no wire to take off at " + stuck.group(1))
-    say("wires of %s taken off for another route" % terminal.getNet().getName())
-    odb.dbWire_destroy(terminal.getNet().getWire())
-    rerouted += 1
-else:
-    fail("detailed route did not finish")
+    if terminal is None or terminal.getNet() is None:
+        fail("no net at " + stuck.group(1))
+    with open(arguments.stuck, "a") as listing:
+        listing.write(terminal.getNet().getName() + "\n")
+    say("%s listed for the next attempt" % terminal.getNet().getName())
+    sys.exit(3)
 # every violation stops the ECO, and those on the edit's own nets and cells are counted apart
 ours = {name for name in touched | emptied if name not in ("VDD", "VSS")} | \
        {inst.getName() for inst in created} | {inst.getName() for inst, _ in registers}
