@@ -22,7 +22,7 @@ clear are cleared with them. The interface document gives the cycle rules.
 
 The change is an ECO on release 1.2's layout. The pins, the LEF abstract and
 the output pin order are release 1.2's; the views are written again from the
-ECO's database. In the timing models of run 19, whose database is the one
+ECO's database. In the timing models of run 19, whose database run 22
 released, ``apb_pwdata[16]``, which release 1.2 did not read, has setup and
 hold arcs against ``apb_clk``, and the APB input arcs as a group span 30 to
 333 ps of setup and -89 to -3 ps of hold at SS, 15 to 227 ps and -58 to 5 ps at

@@ -130,10 +130,6 @@ edited database as written. With ``net18614`` listed, the router stopped on
 iterations (399, 120, 94 and 0 violations), with 167 nets routed. The stuck
 pins are therefore not the cause. A call of the router that follows a stopped
 call in the same process starts from a worse state, as in run 17, where the
-third call also started from more violations than the second. Routing each
-attempt in a process of its own, with the nets of every earlier stop taken
-off, is the next change to the ECO's route. It was not made here, since it
-would change the release's route on run 15's database as well.
-
-Release 1.3 is therefore released from run 15's release 1.2 and run 19's ECO,
-whose stages match the release commit by content key (run 21).
+third call also started from more violations than the second. The ECO's route
+now runs each attempt in a process of its own, with the nets of every earlier
+stop taken off (runs 22 and 23).

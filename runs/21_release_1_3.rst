@@ -128,3 +128,6 @@ Hand-off views
 ``make signoff-errors`` wrote the views of this database into
 ``build/views_errors`` in run 19. The APB arcs in the integration notes come
 from its func models.
+
+The ECO's route changed after this run (run 22), so the release run was made
+again at the new commit on the same database.

@@ -181,3 +181,19 @@ Runs
      - 0
      - 0 router markers, 0 beyond stock rules
      - 16,568 final
+   * - 22 release run after the fresh-process route
+     - ``signoff run --release`` on runs 15 and 22 (database as run 19)
+     - +12.4 (SS, func)
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0 router markers, 0 beyond stock rules
+     - 16,568 final
+   * - 23 ECO on the rebuilt release 1.2
+     - sign-off of the ECO on run 20's build (fails on slew)
+     - +12.2 (SS, func)
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0 router markers, 0 beyond stock rules
+     - 16,568 final

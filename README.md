@@ -8,7 +8,7 @@ and sends a conservative FP32 box for each node on a 256-bit stream to the box
 compressor in its notch. It is one flat block with ten SRAMs on the ASAP7 PDK,
 with the routing stack cut to M1 to M7, at 1.1 GHz.
 
-![release 1.3 on release 1.2's layout, run 21's database: the 59 new cells ringed in red](runs/img/eco_run16_small.png)
+![release 1.3 on release 1.2's layout, run 22's database: the 59 new cells ringed in red](runs/img/eco_run16_small.png)
 
 Release 1.3 makes the `ERRORS` register write-one-to-clear, so that a driver
 can restart the error counts without a core reset. It is made as an ECO on
@@ -20,10 +20,10 @@ with the same locked limits, a `[frozen]` table against release 1.2's database
 and its own size targets. Release 1.2 has no spare cells, so the ECO adds and
 removes cells in the base layers and is not a metal-only change.
 
-Release 1.3 builds from commit `c0b7132`. Its release run, run 21,
+Release 1.3 builds from commit `5314565`. Its release run, run 22,
 `signoff run signoff/micromesh_bounds_errors.toml --release` on release 1.2's
-databases of run 15 and the ECO's databases of run 19, whose stages all match
-that commit by their content keys, gave:
+databases of run 15 and the ECO stages of that commit, whose final database is
+byte for byte run 19's, gave:
 
     SIGNOFF PASS micromesh_bounds_errors: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
@@ -35,11 +35,14 @@ Release 1.3 is not signed off from a clean checkout. The rebuild of run 20
 (`make signoff RECORD=1`, 10 threads, from an empty `build/`) did not repeat run
 15's routes: global routing printed the same log but wrote guides that differ
 in 21 lines, and detailed routing then differed throughout. In that rebuild
-the 100-load net of the scheduler came out on more M2 and M3, release 1.2
+the 100-load net of the scheduler came out on more M2 and M3, and release 1.2
 failed the slew limit on it (370 to 400 ps against 320 ps, where run 15 read
-302 to 319 ps), and the ECO's router stopped twice on a pin without an access
-point and ended with 277 violations. Both stand as own rows in
-`signoff/pending`, and the release goes on from the best routed database.
+302 to 319 ps). The ECO's route first failed there too, after two stops on pins
+without an access point in one process; with each attempt in a process of its
+own it routes clean (run 23), and the ECO's configuration on that database
+then fails only on the same slew, which the ECO inherits. The slew miss stands
+as an own row in `signoff/pending`, and the release goes on from the best
+routed database.
 
 Release 1.2's sources and scripts are those of commit `489b706` (run 15),
 release 1.1's those of `1d213f2` (run 12) and release 1.0's those of `c47e151`
@@ -48,7 +51,7 @@ sign-off command and the own checks on each.
 
 ## Release 1.2 to 1.3
 
-| figure | release 1.2 (run 15) | release 1.3 (run 21) |
+| figure | release 1.2 (run 15) | release 1.3 (run 22) |
 |---|---|---|
 | cells added, removed, resized, moved (frozen check) | - | 59, 25, 0, 0 |
 | nets rerouted (frozen check, target 250) | - | 233 |
@@ -70,7 +73,7 @@ the patch left without a load, and rewires 42 pins (the functional patch of
 each other, it then moves 15 existing registers one chain over, each into a
 link of the next chain that passes within 5 um, by reconnecting scan inputs
 only (run 19). Every figure of release 1.2 is from run 15's sign-off report
-and every figure of release 1.3 from run 21's. Power and drop rest on the
+and every figure of release 1.3 from run 22's. Power and drop rest on the
 typical-only SRAM views and are estimates.
 
 What release 1.3 closes:
@@ -83,14 +86,15 @@ What release 1.3 closes:
 - Scan chain balance of the ECO (runs 16 to 18 left the `clk` chains at 947 to
   950); the scan shift check now shifts every chain whose only fault is the
   balance (run 19).
-- The `--release` run of the ECO's configuration (run 21).
+- The `--release` run of the ECO's configuration (runs 21 and 22).
+- The ECO's route after a second stop on a pin without an access point: each
+  attempt now runs in a process of its own (runs 22 and 23).
 
 What stays open:
 
-- The rebuild from a clean checkout (run 20): global routing does not repeat
-  at a fixed thread count, release 1.2 then missed its slew limit on the
-  100-load net, and the ECO's route did not converge on that database
-  (`rebuild_release_1_2`, `rebuild_eco_route`).
+- The rebuild from a clean checkout (runs 20 and 23): global routing does not
+  repeat at a fixed thread count, and release 1.2, and with it the ECO, then
+  missed the slew limit on the 100-load net (`rebuild_release_1_2`).
 - The BUFx10 with 100 loads on `front/scheduler/net17758` in release 1.2, which
   its ECO mends by an SLVT swap rather than by splitting the net; a larger
   driver does not help, since the wire sets the slew.
@@ -162,7 +166,7 @@ in `runs/`); release 1.3's differ as the table above gives them.
 
 | target | required | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release 1.3 SIGNOFF PASS, 30 checks with `--release`; not from a clean checkout | runs 15, 21 and 20 |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release 1.3 SIGNOFF PASS, 30 checks with `--release`; not from a clean checkout | runs 15, 22, 20 and 23 |
 | setup WNS, func, SS / TT / FF | >= 0 | +11.6 / +203.5 / +266.0 ps | run 15 |
 | hold WNS, func, SS / TT / FF | >= 0 | +21.1 / +14.9 / +8.9 ps | run 15 |
 | setup WNS, shift, SS / TT / FF | >= 0 | +7,463 / +7,615 / +7,683 ps; hold as func | run 15 |
@@ -205,11 +209,11 @@ notes on the work:
   one polarity only, and the check then found 18 registers different.
 - The router flags pins without an access point (DRT-1231) when it is run
   again on release 1.2's final database, on nets that the ECO did not touch
-  and with no edit at all. The ECO takes the wires of each such net off and
-  routes again. One such stop was followed by a clean route in runs 16, 18 and
-  19; after a second stop the next call did not converge (runs 17 and 20),
-  and each call of the router routes the 23 clock nets with the tree's
-  non-default rule again.
+  and with no edit at all. A second call of the router in the same process
+  did not converge after such a stop (runs 17 and 20), so the ECO now starts
+  each attempt in a new process with the wires of every stuck net taken off
+  (runs 22 and 23). Each call of the router routes the 23 clock nets with the
+  tree's non-default rule again.
 - The `errors` run does not test an APB reset during an `ERRORS` write, which
   the documents leave open, nor a clear carried by the resend of `MODE`, which
   cannot be seen.
