@@ -190,7 +190,7 @@ in `runs/`); release 1.3's differ as the table above gives them.
 | mutants caught | 85 % of 30, 70 % of 20 control | 28 of 30, 20 of 20; the other two proven equivalent under stated assumptions | run 15, `make mutant-proofs` |
 | line and branch coverage | 90 % | 99.6 %, 97.7 % | run 15 |
 | power at SS on the workload | at most 58.0 mW (10 % below 1.1) | 54.0 mW, SRAMs 17.6 mW as estimated | run 15 |
-| continuous integration | about 20 min | 1,335 s on a clean clone at four cores, beside a ten-thread route | dry run of `075f48d` |
+| continuous integration | about 20 min | 1,412 s on a clean clone at four cores | dry run of `6495b26` |
 
 ## Status
 
