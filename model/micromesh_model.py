@@ -556,7 +556,7 @@ def _depth_mode(depth_modes, number):
     return depth_modes[number] if number < len(depth_modes) else 3
 
 
-def process_stream(beats, depth_modes=None, hold=None):
+def process_stream(beats, depth_modes=None, hold=None, clears=None):
     """Output beats and counters for input beats in the order they are accepted.
 
     beats is a list of (data, kind, last). depth_modes gives MODE.DEPTH per
@@ -566,21 +566,28 @@ def process_stream(beats, depth_modes=None, hold=None):
     of (data, last) and counters a dict with malformed, dropped and triangles
     (ERRORS and TRIANGLES as the registers read them).
 
+    clears lists ERRORS writes as (position, data): the core takes the write
+    after the first position beats, so bit 0 and bit 16 of data clear the
+    counts of those beats, and the counts of later beats remain. A clear never
+    changes what is sent.
+
     Only triangles that have ended are sent. A triangle still open at the end
     of the list produces no group, though a fault already seen in it is counted.
     """
     output = []
-    malformed = 0
-    dropped = 0
+    counts = ErrorCounts()
     sent = 0
     records = 0
     current = None
+    pending = {}
+    for position, data in clears or ():
+        position = min(position, len(beats))
+        pending[position] = pending.get(position, 0) | data
 
     def fault(triangle):
-        nonlocal malformed
         if not triangle.faulty:
             triangle.faulty = True
-            malformed += 1
+            counts.count(malformed=1)
 
     def finish(triangle):
         nonlocal sent
@@ -595,7 +602,8 @@ def process_stream(beats, depth_modes=None, hold=None):
             fault(triangle)
         return triangle
 
-    for data, kind, last in beats:
+    for position, (data, kind, last) in enumerate(beats):
+        counts.clear(pending.get(position, 0))
         data &= MASK256
         kind &= 1
         last &= 1
@@ -603,7 +611,7 @@ def process_stream(beats, depth_modes=None, hold=None):
         # no triangle open
         if current is None:
             if kind:
-                dropped += 1
+                counts.count(dropped=1)
             else:
                 current = open_record(data, last)
             continue
@@ -619,7 +627,7 @@ def process_stream(beats, depth_modes=None, hold=None):
                 continue
             fault(current)
             current.broken = True
-            dropped += 1
+            counts.count(dropped=1)
             if last:
                 finish(current)
                 current = None
@@ -633,7 +641,7 @@ def process_stream(beats, depth_modes=None, hold=None):
             continue
 
         if current.faulty:
-            dropped += 1
+            counts.count(dropped=1)
             if last:
                 finish(current)
                 current = None
@@ -642,7 +650,7 @@ def process_stream(beats, depth_modes=None, hold=None):
         final = len(current.blocks) == current.expected - 1
         if last != final:
             fault(current)
-            dropped += 1
+            counts.count(dropped=1)
             if last:
                 finish(current)
                 current = None
@@ -652,9 +660,92 @@ def process_stream(beats, depth_modes=None, hold=None):
             finish(current)
             current = None
 
+    counts.clear(pending.get(len(beats), 0))
     counters = {
-        "malformed": min(malformed, 0xFFFF),
-        "dropped": min(dropped, 0xFFFF),
+        "malformed": counts.malformed,
+        "dropped": counts.dropped,
         "triangles": sent & 0xFFFFFFFF,
     }
     return output, counters
+
+
+# registers
+
+ADDRESS_CAPABILITY = 0x000
+ADDRESS_MODE = 0x004
+ADDRESS_STATUS = 0x008
+ADDRESS_TRIANGLES = 0x00C
+ADDRESS_ERRORS = 0x010
+MODE_RESET = 0x003
+MODE_FIELDS = 0x103
+CLEAR_MALFORMED = 1 << 0
+CLEAR_DROPPED = 1 << 16
+COUNT_LIMIT = 0xFFFF
+
+
+class ErrorCounts:
+    """The two saturating counts of ERRORS in the core."""
+
+    def __init__(self):
+        self.malformed = 0
+        self.dropped = 0
+
+    def count(self, malformed=0, dropped=0):
+        self.malformed = min(self.malformed + malformed, COUNT_LIMIT)
+        self.dropped = min(self.dropped + dropped, COUNT_LIMIT)
+
+    def clear(self, data):
+        if data & CLEAR_MALFORMED:
+            self.malformed = 0
+        if data & CLEAR_DROPPED:
+            self.dropped = 0
+
+    def word(self):
+        return self.dropped << 16 | self.malformed
+
+
+class Registers:
+    """The APB side of the register map and the exchanges that it sends to the core.
+
+    mode is the APB copy of MODE. Each exchange is appended to sent as
+    (mode, clear), the MODE value and the two clear bits that the request
+    carries. core_in_reset stands for the synchronised core-reset flag.
+    """
+
+    def __init__(self):
+        self.mode = MODE_RESET
+        self.core_in_reset = False
+        self.sent = []
+
+    def access(self, write, address, data=0):
+        """apb_pslverr of one access, which sends an exchange to the core if it reaches the core."""
+        address &= 0xFFC
+        if address == ADDRESS_CAPABILITY:
+            return write
+        if address == ADDRESS_MODE and not write:
+            return False
+        if address not in (ADDRESS_MODE, ADDRESS_STATUS, ADDRESS_TRIANGLES, ADDRESS_ERRORS):
+            return True
+        if write and address in (ADDRESS_STATUS, ADDRESS_TRIANGLES):
+            return True
+        if self.core_in_reset:
+            return True
+
+        clear = 0
+        if write and address == ADDRESS_MODE:
+            self.mode = data & MODE_FIELDS
+        elif write:
+            clear = data & (CLEAR_MALFORMED | CLEAR_DROPPED)
+        self.sent.append((self.mode, clear))
+        return False
+
+    def core_reset(self):
+        self.core_in_reset = True
+
+    def core_reset_seen_to_end(self):
+        self.core_in_reset = False
+        self.sent.append((self.mode, 0))
+
+    def apb_reset(self):
+        self.mode = MODE_RESET
+        self.sent.append((self.mode, 0))

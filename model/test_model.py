@@ -759,6 +759,141 @@ def stray_and_record_boundaries():
     assert out == [] and counters["triangles"] == 0
 
 
+# ERRORS clear
+
+def short_triangle(rng):
+    return [(rng.getrandbits(256), 0, 0), (rng.getrandbits(256), 1, 1)]
+
+
+def counts_of(beats, clears=None):
+    counters = model.process_stream(beats, clears=clears)[1]
+    return counters["malformed"], counters["dropped"]
+
+
+@case
+def short_triangle_groups():
+    rng = random.Random(SEED + 13)
+    beats = [beat for _ in range(5) for beat in short_triangle(rng)]
+    out, counters = model.process_stream(beats)
+    assert counters == {"malformed": 5, "dropped": 5, "triangles": 5}, counters
+    assert out == [(tag(number, 0, 0, 0, 1), 1) for number in range(5)]
+
+
+@case
+def clear_at_every_position():
+    rng = random.Random(SEED + 14)
+    names = ["good", "field", "record_last", "early_last", "late_last", "ahead", "half_record", "stray"]
+    for _ in range(12):
+        beats = []
+        for _ in range(rng.randint(3, 8)):
+            beats += scenario(rng, rng.choice(names))[0]
+        out, _ = model.process_stream(beats)
+        total = counts_of(beats)
+        for position in range(len(beats) + 1):
+            before = counts_of(beats[:position])
+            for data in (0, model.CLEAR_MALFORMED, model.CLEAR_DROPPED, 0xFFFFFFFF, 0xFFFEFFFE):
+                expected = tuple(total[field] - before[field] if data >> (16 * field) & 1 else total[field]
+                                 for field in range(2))
+                got_out, counters = model.process_stream(beats, clears=[(position, data)])
+                assert (counters["malformed"], counters["dropped"]) == expected, (position, hex(data), counters)
+                assert got_out == out
+
+
+@case
+def clear_directed():
+    rng = random.Random(SEED + 15)
+    strays = [(rng.getrandbits(256), 1, rng.getrandbits(1)) for _ in range(3)]
+    beats = strays + short_triangle(rng)
+    assert counts_of(beats) == (1, 4)
+    assert counts_of(beats, [(3, model.CLEAR_DROPPED)]) == (1, 1)
+    assert counts_of(beats, [(3, model.CLEAR_MALFORMED)]) == (1, 4)
+    assert counts_of(beats, [(5, 0xFFFFFFFF)]) == (0, 0)
+    assert counts_of(beats, [(1, model.CLEAR_DROPPED), (4, model.CLEAR_MALFORMED)]) == (1, 3)
+
+    # one record beat ends a triangle and starts another, and both are malformed at that beat
+    fields = valid_fields(rng, 4)
+    blocks, _ = random_blocks(rng, 4)
+    record = record_pair(fields)
+    beats = framed(record, blocks)[:3] + [(record[0], 0, 1)] + framed(record, blocks)[1:]
+    out, counters = model.process_stream(beats)
+    assert [data >> 235 & 1 for data, _ in out] == [1, 1] and counters["malformed"] == 2
+    assert counts_of(beats, [(3, model.CLEAR_MALFORMED)]) == (2, 8)
+    assert counts_of(beats, [(4, model.CLEAR_MALFORMED)]) == (0, 8)
+    assert counts_of(beats, [(4, model.CLEAR_DROPPED)]) == (2, 8)
+    assert counts_of(beats, [(6, model.CLEAR_DROPPED)]) == (2, 7)
+
+    # saturated counts clear, and count again from zero
+    strays = [(0, 1, 0)] * 70000
+    assert counts_of(strays) == (0, 0xFFFF)
+    assert counts_of(strays, [(70000, model.CLEAR_DROPPED)]) == (0, 0)
+    assert counts_of(strays, [(65540, model.CLEAR_DROPPED)]) == (0, 4460)
+    assert counts_of(strays, [(4460, model.CLEAR_DROPPED)]) == (0, 0xFFFF)
+    assert counts_of(strays, [(70000, model.CLEAR_MALFORMED)]) == (0, 0xFFFF)
+    shorts = [beat for _ in range(65540) for beat in ((0, 0, 0), (0, 1, 1))]
+    assert counts_of(shorts) == (0xFFFF, 0xFFFF)
+    assert counts_of(shorts, [(len(shorts), model.CLEAR_MALFORMED)]) == (0, 0xFFFF)
+    assert counts_of(shorts + shorts[:2], [(len(shorts), model.CLEAR_MALFORMED)]) == (1, 0xFFFF)
+    assert counts_of(shorts, [(len(shorts), model.CLEAR_MALFORMED), (len(shorts), model.CLEAR_DROPPED)]) == (0, 0)
+
+    counts = model.ErrorCounts()
+    counts.count(malformed=0x10000, dropped=3)
+    assert counts.word() == 0x0003FFFF
+    counts.clear(0xFFFEFFFE)
+    assert counts.word() == 0x0003FFFF
+    counts.clear(0x00000001)
+    assert counts.word() == 0x00030000
+
+
+@case
+def register_exchanges():
+    rng = random.Random(SEED + 16)
+    registers = model.Registers()
+    assert registers.mode == 0x003
+    for address in (model.ADDRESS_STATUS, model.ADDRESS_TRIANGLES, model.ADDRESS_ERRORS):
+        assert not registers.access(False, address)
+    for data in (0xFFFFFFFF, 0x00010001, 0x00000000, 0xFFFEFFFE, rng.getrandbits(32)):
+        assert not registers.access(True, model.ADDRESS_ERRORS | rng.randrange(4), data)
+        assert registers.mode == 0x003
+    assert registers.sent == [(0x003, 0)] * 3 + [(0x003, 0x00010001), (0x003, 0x00010001), (0x003, 0),
+                                                 (0x003, 0), (0x003, registers.sent[-1][1])]
+    assert registers.sent[-1][1] & ~0x00010001 == 0
+
+    registers = model.Registers()
+    assert not registers.access(True, model.ADDRESS_MODE, 0x00010101)
+    assert not registers.access(True, model.ADDRESS_ERRORS, 0xFFFFFFFE)
+    assert not registers.access(False, model.ADDRESS_ERRORS)
+    assert registers.mode == 0x101
+    assert registers.sent == [(0x101, 0), (0x101, 0x00010000), (0x101, 0)]
+
+    # the core in reset refuses every core-domain access, and the resend carries no clear
+    registers.core_reset()
+    assert registers.access(True, model.ADDRESS_ERRORS, 0x00010001)
+    assert registers.access(True, model.ADDRESS_MODE, 0x00000002)
+    assert registers.access(False, model.ADDRESS_STATUS)
+    assert not registers.access(False, model.ADDRESS_MODE)
+    assert registers.mode == 0x101 and len(registers.sent) == 3
+    registers.core_reset_seen_to_end()
+    registers.apb_reset()
+    assert registers.sent[3:] == [(0x101, 0), (0x003, 0)]
+
+    for address in (model.ADDRESS_CAPABILITY, model.ADDRESS_STATUS, model.ADDRESS_TRIANGLES, 0x014, 0xFFC):
+        assert registers.access(True, address, 0x00010001)
+    assert not registers.access(False, model.ADDRESS_CAPABILITY)
+    assert registers.access(False, 0x014)
+    assert len(registers.sent) == 5
+
+    # only ERRORS writes clear the counts in the core
+    counts = model.ErrorCounts()
+    counts.count(malformed=4, dropped=9)
+    registers = model.Registers()
+    for write, address, data in ((True, model.ADDRESS_MODE, 0x00010001), (False, model.ADDRESS_ERRORS, 0),
+                                 (True, model.ADDRESS_ERRORS, 0x00010000)):
+        registers.access(write, address, data)
+    for _, clear in registers.sent:
+        counts.clear(clear)
+    assert counts.word() == 4
+
+
 @case
 def level_five_rate():
     rng = random.Random(SEED + 12)

@@ -17,6 +17,8 @@ module apb_regs #(
   output logic        request,
   output logic [1:0]  held_mode_depth,
   output logic        held_mode_hold,
+  output logic        held_clear_malformed,
+  output logic        held_clear_dropped,
   input  logic        acknowledge,
   input  logic [31:0] held_status,
   input  logic [31:0] held_triangles,
@@ -38,6 +40,8 @@ module apb_regs #(
   logic [2:0]  access_register;
   logic [1:0]  write_depth;
   logic        write_hold;
+  logic        write_clear_malformed;
+  logic        write_clear_dropped;
   logic        request_has_access;
 
   logic        new_access;
@@ -48,6 +52,8 @@ module apb_regs #(
   logic        start;
   logic        finish;
   logic [31:0] status_data;
+  logic        mode_write;
+  logic        errors_write;
 
   sync_cell acknowledge_sync (
     .clk      (clk),
@@ -73,16 +79,19 @@ module apb_regs #(
         core_access = pwrite;
         local_data = pwrite ? 32'd0 : {23'd0, mode_hold, 6'd0, mode_depth};
       end
-      STATUS, TRIANGLES, ERRORS: begin
+      STATUS, TRIANGLES: begin
         core_access = !pwrite;
         local_error = pwrite;
       end
+      ERRORS: core_access = 1'b1;
       default: local_error = 1'b1;
     endcase
   end
 
   // handshake with the core
-  assign start = !core_in_reset && !request && !acknowledge_seen && (access_pending || resend_pending);
+  // Nothing starts during the domain's own reset, because the core may still be
+  // sampling the held copy for an exchange that the reset cut short.
+  assign start = !reset && !core_in_reset && !request && !acknowledge_seen && (access_pending || resend_pending);
   assign finish = !core_in_reset && request && acknowledge_seen;
 
   always_comb begin
@@ -93,10 +102,16 @@ module apb_regs #(
     endcase
   end
 
+  // a status read, an ERRORS write and the resend carry the current MODE
+  assign mode_write = access_pending && access_write && access_register == MODE[2:0];
+  assign errors_write = access_pending && access_write && access_register == ERRORS[2:0];
+
   always_ff @(posedge clk) begin
     if (start) begin
-      held_mode_depth <= (access_pending && access_write) ? write_depth : mode_depth;
-      held_mode_hold <= (access_pending && access_write) ? write_hold : mode_hold;
+      held_mode_depth <= mode_write ? write_depth : mode_depth;
+      held_mode_hold <= mode_write ? write_hold : mode_hold;
+      held_clear_malformed <= errors_write && write_clear_malformed;
+      held_clear_dropped <= errors_write && write_clear_dropped;
     end
   end
 
@@ -122,6 +137,8 @@ module apb_regs #(
         access_register <= word[2:0];
         write_depth <= pwdata[1:0];
         write_hold <= pwdata[8];
+        write_clear_malformed <= pwdata[0];
+        write_clear_dropped <= pwdata[16];
       end else if (new_access) begin
         pready <= 1'b1;
         pslverr <= local_error || core_access;
@@ -145,11 +162,11 @@ module apb_regs #(
         if (request_has_access) begin
           access_pending <= 1'b0;
           pready <= 1'b1;
-          if (access_write) begin
+          if (!access_write)
+            prdata <= status_data;
+          else if (access_register == MODE[2:0]) begin
             mode_depth <= write_depth;
             mode_hold <= write_hold;
-          end else begin
-            prdata <= status_data;
           end
         end
       end

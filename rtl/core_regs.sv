@@ -5,6 +5,8 @@ module core_regs (
   input  logic        request,
   input  logic [1:0]  held_mode_depth,
   input  logic        held_mode_hold,
+  input  logic        held_clear_malformed,
+  input  logic        held_clear_dropped,
   output logic        acknowledge,
 
   input  logic        idle,
@@ -20,7 +22,9 @@ module core_regs (
 
   output logic [1:0]  mode_depth,
   output logic        mode_hold,
-  output logic        mode_valid
+  output logic        mode_valid,
+  output logic        clear_malformed,
+  output logic        clear_dropped
 );
 
   logic request_seen;
@@ -52,6 +56,17 @@ module core_regs (
       mode_depth <= held_mode_depth;
       mode_hold <= held_mode_hold;
       mode_valid <= 1'b1;
+    end
+  end
+
+  // error count clears, applied one cycle after the load
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      clear_malformed <= 1'b0;
+      clear_dropped <= 1'b0;
+    end else begin
+      clear_malformed <= load && held_clear_malformed;
+      clear_dropped <= load && held_clear_dropped;
     end
   end
 

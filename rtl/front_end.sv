@@ -12,6 +12,8 @@ module front_end (
   input  logic [1:0]     mode_depth,
   input  logic           mode_hold,
   input  logic           mode_valid,
+  input  logic           clear_malformed,
+  input  logic           clear_dropped,
 
   output logic [15:0]    malformed_count,
   output logic [15:0]    dropped_count,
@@ -117,6 +119,8 @@ module front_end (
     .mode_depth             (mode_depth),
     .mode_hold              (mode_hold),
     .mode_valid             (mode_valid),
+    .clear_malformed        (clear_malformed),
+    .clear_dropped          (clear_dropped),
     .write_data             (write_data),
     .record_write_valid     (record_write_valid),
     .record_write_beat      (record_write_beat),

@@ -11,6 +11,8 @@ module input_unit (
   input  logic [1:0]     mode_depth,
   input  logic           mode_hold,
   input  logic           mode_valid,
+  input  logic           clear_malformed,
+  input  logic           clear_dropped,
 
   output logic [255:0]   write_data,
 
@@ -180,6 +182,7 @@ module input_unit (
   logic       drop;
   logic       fault_now;
   logic       take_beat1;
+  logic       skip_beat1;
   logic       take_block;
   logic       open_next;
 
@@ -198,6 +201,7 @@ module input_unit (
     drop = 1'b0;
     fault_now = 1'b0;
     take_beat1 = 1'b0;
+    skip_beat1 = 1'b0;
     take_block = 1'b0;
     record_write_valid = 1'b0;
     block_write_valid = 1'b0;
@@ -222,6 +226,7 @@ module input_unit (
           drop = 1'b1;
           fault_now = 1'b1;
           close = head_last;
+          skip_beat1 = 1'b1;
         end
       end else if (!head_kind) begin
         // a record beat where a block belongs ends the triangle and opens the next
@@ -281,10 +286,12 @@ module input_unit (
       end else begin
         if (fault_now)
           faulty <= 1'b1;
-        if (take_beat1) begin
+        // a block beat in place of the second record beat uses up its place, so a
+        // record beat after it opens the next triangle
+        if (take_beat1 || skip_beat1)
           have_beat1 <= 1'b1;
+        if (take_beat1)
           level <= head_data[242:240];
-        end
         if (take_block) begin
           block_beat <= !block_beat;
           if (block_beat)
@@ -306,18 +313,27 @@ module input_unit (
     if (reset) begin
       malformed_step <= '0;
       drop_step <= 1'b0;
-      malformed_count <= '0;
-      dropped_count <= '0;
     end else begin
       malformed_step <= new_malformed;
       drop_step <= accept && drop;
-      if (17'(malformed_count) + 17'(malformed_step) > 17'hffff)
-        malformed_count <= 16'hffff;
-      else
-        malformed_count <= malformed_count + 16'(malformed_step);
-      if (drop_step && dropped_count != 16'hffff)
-        dropped_count <= dropped_count + 16'd1;
     end
+  end
+
+  // a clear restarts a count from zero and discards the step that lands with it
+  always_ff @(posedge clk) begin
+    if (reset || clear_malformed)
+      malformed_count <= '0;
+    else if (17'(malformed_count) + 17'(malformed_step) > 17'hffff)
+      malformed_count <= 16'hffff;
+    else
+      malformed_count <= malformed_count + 16'(malformed_step);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset || clear_dropped)
+      dropped_count <= '0;
+    else if (drop_step && dropped_count != 16'hffff)
+      dropped_count <= dropped_count + 16'd1;
   end
 
   // in_ready is registered and leaves room for the beats already on the way

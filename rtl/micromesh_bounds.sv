@@ -33,7 +33,9 @@ module micromesh_bounds #(
 );
 
   // resets
+  logic core_port_n;
   logic core_reset_n;
+  logic apb_port_n;
   logic apb_reset_n;
   logic core_seen_n;
   logic reset;
@@ -42,6 +44,7 @@ module micromesh_bounds #(
     .clk            (clk),
     .reset_n        (rst_n),
     .test_mode      (test_mode),
+    .port_reset_n   (core_port_n),
     .synced_reset_n (core_reset_n)
   );
 
@@ -49,19 +52,16 @@ module micromesh_bounds #(
     .clk            (apb_clk),
     .reset_n        (apb_rst_n),
     .test_mode      (test_mode),
+    .port_reset_n   (apb_port_n),
     .synced_reset_n (apb_reset_n)
   );
 
-  // the apb copy of the core reset follows the core synchroniser rather than
-  // rst_n, so it cannot fall before the core has left reset at any clock ratio.
-  // apb_rst_n sets it too, because apb_regs would otherwise reload the held MODE
-  // copy during its own reset with no request raised, while the core may still
-  // be sampling that copy for an exchange the reset cut short.
-  reset_sync core_seen_sync (
-    .clk            (apb_clk),
-    .reset_n        (core_reset_n && apb_rst_n),
-    .test_mode      (test_mode),
-    .synced_reset_n (core_seen_n)
+  // the apb copy of the core reset follows the core's clocked reset rather than
+  // rst_n, so it cannot fall before the core has left reset at any clock ratio
+  sync_cell core_seen_sync (
+    .clk      (apb_clk),
+    .data_in  (core_reset_n),
+    .data_out (core_seen_n)
   );
 
   assign reset = !core_reset_n;
@@ -100,6 +100,8 @@ module micromesh_bounds #(
   logic [1:0]   mode_depth;
   logic         mode_hold;
   logic         mode_valid;
+  logic         clear_malformed;
+  logic         clear_dropped;
   logic [15:0]  malformed_count;
   logic [15:0]  dropped_count;
   logic         holding;
@@ -144,6 +146,8 @@ module micromesh_bounds #(
     .mode_depth       (mode_depth),
     .mode_hold        (mode_hold),
     .mode_valid       (mode_valid),
+    .clear_malformed  (clear_malformed),
+    .clear_dropped    (clear_dropped),
     .malformed_count  (malformed_count),
     .dropped_count    (dropped_count),
     .holding          (holding),
@@ -246,6 +250,8 @@ module micromesh_bounds #(
   logic        request;
   logic [1:0]  held_mode_depth;
   logic        held_mode_hold;
+  logic        held_clear_malformed;
+  logic        held_clear_dropped;
   logic        acknowledge;
   logic [31:0] held_status;
   logic [31:0] held_triangles;
@@ -258,6 +264,8 @@ module micromesh_bounds #(
     .request         (request),
     .held_mode_depth (held_mode_depth),
     .held_mode_hold  (held_mode_hold),
+    .held_clear_malformed (held_clear_malformed),
+    .held_clear_dropped   (held_clear_dropped),
     .acknowledge     (acknowledge),
     .idle            (idle),
     .holding         (holding),
@@ -270,7 +278,9 @@ module micromesh_bounds #(
     .held_errors     (held_errors),
     .mode_depth      (mode_depth),
     .mode_hold       (mode_hold),
-    .mode_valid      (mode_valid)
+    .mode_valid      (mode_valid),
+    .clear_malformed (clear_malformed),
+    .clear_dropped   (clear_dropped)
   );
 
   apb_regs #(
@@ -290,6 +300,8 @@ module micromesh_bounds #(
     .request         (request),
     .held_mode_depth (held_mode_depth),
     .held_mode_hold  (held_mode_hold),
+    .held_clear_malformed (held_clear_malformed),
+    .held_clear_dropped   (held_clear_dropped),
     .acknowledge     (acknowledge),
     .held_status     (held_status),
     .held_triangles  (held_triangles),
@@ -297,9 +309,9 @@ module micromesh_bounds #(
   );
 
   // ports close with their domain reset, whether or not the clock runs
-  assign in_ready = front_in_ready && core_reset_n;
-  assign out_valid = output_valid && core_reset_n;
-  assign apb_pready = pready && apb_reset_n;
+  assign in_ready = front_in_ready && core_port_n;
+  assign out_valid = output_valid && core_port_n;
+  assign apb_pready = pready && apb_port_n;
 
   // chains are stitched after synthesis
   assign scan_out = 16'd0;

@@ -16,7 +16,7 @@ module offset_multiply_add (
   logic signed [11:0] raw_shift;
   logic        clamp;
   logic [6:0]  shift;
-  logic [60:0] aligned;
+  logic [61:0] aligned;
   logic        sticky;
 
   assign scale_exponent = scale[30:23];
@@ -67,7 +67,7 @@ module offset_multiply_add (
   end
 
   addend_align #(
-    .WIDTH (61)
+    .WIDTH (62)
   ) align (
     .significand ({~bias_zero, bias[22:0]}),
     .shift       (shift),
@@ -75,33 +75,36 @@ module offset_multiply_add (
     .sticky      (sticky)
   );
 
-  logic [34:0]        align_product_sum;
-  logic [34:0]        align_product_carry;
-  logic [60:0]        align_bias;
+  logic [35:0]        align_product_sum;
+  logic [35:0]        align_product_carry;
+  logic [61:0]        align_bias;
   logic               align_sticky;
   logic               align_product_sign;
   logic               align_bias_sign;
   logic               align_subtract;
   logic signed [11:0] align_exponent;
 
+  // The product sits one place above bit 0. With a height of 1 its leading one
+  // is at bit 24, and cancellation against a bias of smaller exponent can take
+  // it to bit 23, so a whole result still lies above bit 0.
   always_ff @(posedge clk) begin
-    align_product_sum <= product_zero ? 35'd0 : heap[LEVELS][0];
-    align_product_carry <= product_zero ? 35'd0 : heap[LEVELS][1];
+    align_product_sum <= product_zero ? 36'd0 : {heap[LEVELS][0], 1'b0};
+    align_product_carry <= product_zero ? 36'd0 : {heap[LEVELS][1], 1'b0};
     align_bias <= aligned;
     align_sticky <= sticky;
     align_product_sign <= scale[31];
     align_bias_sign <= bias[31];
     align_subtract <= scale[31] ^ bias[31];
-    align_exponent <= clamp ? $signed({4'd0, bias_exponent}) - 12'sd60
-                            : $signed({4'd0, scale_exponent}) - 12'sd23;
+    align_exponent <= clamp ? $signed({4'd0, bias_exponent}) - 12'sd61
+                            : $signed({4'd0, scale_exponent}) - 12'sd24;
   end
 
   // sum and round
-  // The rows are unsigned and below 2^35, so no carry leaves them and the top
+  // The rows are unsigned and below 2^36, so no carry leaves them and the top
   // row bit is zero.
   rounding_adder #(
-    .WIDTH         (62),
-    .PRODUCT_WIDTH (36)
+    .WIDTH         (63),
+    .PRODUCT_WIDTH (37)
   ) sum (
     .clk           (clk),
     .product_sum   ({1'b0, align_product_sum}),

@@ -66,7 +66,9 @@ module rounding_adder #(
   assign total = save_sum + save_carry;
 
   // A sticky addend is always far below a nonzero product, so the
-  // difference stays positive and the borrow is left out.
+  // difference stays positive and the borrow is left out. The sum is rounded
+  // as if it were exact down to bit 0, so with a sticky addend the caller must
+  // keep the result's leading one at bit 23 or above.
   logic               sum_negative;
   logic [WIDTH-1:0]   sum_total;
   logic               sum_sign;
