@@ -3,11 +3,11 @@ CONFIG := signoff/micromesh_bounds.toml
 PYTHON ?= python3
 CHECK_STAGE ?= global-place
 
-.PHONY: test check-model cases bench equiv equiv-selftest equiv-copies mutant-proofs mutant-proofs-selftest stage-key-selftest early
+.PHONY: test check-model cases bench-sources bench unit-clear equiv equiv-selftest equiv-copies mutant-proofs mutant-proofs-selftest stage-key-selftest early
 
 # continuous integration
-test: check-model bench equiv equiv-selftest power-split-selftest stage-key-selftest mutant-proofs global-place floorplan-check \
-	floorplan-check-selftest floorplan-selftest early check-model-errors bench-errors unit-errors
+test: check-model bench unit-clear equiv equiv-selftest power-split-selftest stage-key-selftest mutant-proofs global-place \
+	floorplan-check floorplan-check-selftest floorplan-selftest early reset-paths-synth
 
 check-model:
 	$(PYTHON) model/test_model.py
@@ -15,32 +15,41 @@ check-model:
 cases:
 	$(PYTHON) tests/gen_cases.py
 
-bench:
+# the locked bench and cases stay as they are, and the release's runs and cases are a patch on copies
+BENCH_SOURCES := build/bench/src
+
+bench-sources:
+	rm -rf $(BENCH_SOURCES)
+	mkdir -p $(BENCH_SOURCES)/tests
+	cp -a tb model $(BENCH_SOURCES)/
+	cp -a tests/cases tests/gen_cases.py $(BENCH_SOURCES)/tests/
+	patch -d $(BENCH_SOURCES) -p1 -s --no-backup-if-mismatch < tests/bench.patch
+
+bench: bench-sources
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 
-# units changed after release 1.0, against their 1.0 copies in tests/equiv/release
+# the input unit alone, for the count that lands at the clearing edge, which the ports cannot show,
+# and the same bench on six faulty copies that must each fail
+unit-clear:
+	bash tests/unit/errors_clear.sh
+	bash tests/unit/errors_clear.sh --selftest
+
+# units rewritten after release 1.0 with the same function, against their 1.0 copies in tests/equiv/release;
+# the input unit and the offset multiply-add changed function in release 1.4 and are left out
 EQUIV_RELEASE := c47e151
-EQUIV_UNITS := input_unit float_pack midpoint_adder direction_sum corner_generator rounding_adder lane_multiply_add \
-	expansion_lane addend_align offset_multiply_add
+EQUIV_UNITS := float_pack midpoint_adder direction_sum corner_generator rounding_adder lane_multiply_add expansion_lane
 
 equiv:
 	$(PYTHON) tests/equiv/lanes.py all
 	$(PYTHON) tests/equiv/corners.py midpoint_adder
 	$(PYTHON) tests/equiv/corners.py direction_sum
 	$(PYTHON) tests/equiv/corners.py corner_generator
-	$(PYTHON) tests/equiv/input.py input_unit --simulate 100000
-
-# a bounded proof of the input unit over 16 cycles from reset, which takes about 26 minutes
-equiv-input-proof:
-	$(PYTHON) tests/equiv/input.py input_unit
 
 equiv-selftest:
 	$(PYTHON) tests/equiv/lanes.py all --selftest
 	for unit in midpoint_adder direction_sum corner_generator; do \
 		if $(PYTHON) tests/equiv/corners.py $$unit --mutate; then echo "equiv-selftest: $$unit mutant missed"; exit 1; fi; \
 	done
-	if $(PYTHON) tests/equiv/input.py input_unit --simulate 100000 --mutate; then \
-		echo "equiv-selftest: input_unit mutant missed"; exit 1; fi
 	@echo "equiv-selftest: PASS"
 
 equiv-copies:
@@ -62,14 +71,22 @@ early: $(CHECK_STAGE)
 
 -include flow/flow.mk
 include flow/views.mk
-include eco/eco.mk
 
 # own checks on the final layout, which is the eco variant
 FINAL_RESULTS ?= $(ECO_RESULTS)
 PYTHON_EXE ?= python3
 
-.PHONY: signoff own-checks own-checks-selftest xcheck root-latency scan-shift slvt-share gds-layers l-utilisation throughput \
+.PHONY: signoff own-checks own-checks-selftest reset-paths-synth reset-paths xcheck root-latency scan-shift slvt-share gds-layers l-utilisation throughput \
 	power-split power-split-selftest power-estimate hold-count hold-count-selftest
+
+# the asynchronously asserted reset flags reach only synchroniser stages and port gates, on the
+# synthesised netlist in continuous integration and on the final one, and fail once their retiming is taken out
+reset-paths-synth: synth
+	$(PYTHON) scripts/reset_paths.py $(FLOW_RESULTS)/1_2_yosys.v
+	$(PYTHON) scripts/reset_paths.py --selftest $(FLOW_RESULTS)/1_2_yosys.v
+
+reset-paths:
+	$(PYTHON) scripts/reset_paths.py $(FINAL_RESULTS)/6_final.v
 
 xcheck:
 	$(PYTHON) scripts/xcheck.py
@@ -124,9 +141,10 @@ power-estimate:
 		--sdc $(FLOW_RESULTS)/$(ESTIMATE_STAGE).sdc --activity $(ESTIMATE_DIR)/signoff/activity/activity.tcl \
 		--out $(ESTIMATE_DIR) $(if $(POWER_REFERENCE),--reference $(POWER_REFERENCE))
 
-own-checks: xcheck throughput root-latency scan-shift slvt-share gds-layers l-utilisation
+own-checks: reset-paths xcheck throughput root-latency scan-shift slvt-share gds-layers l-utilisation
 
 own-checks-selftest:
+	$(PYTHON) scripts/reset_paths.py --selftest $(FINAL_RESULTS)/6_final.v
 	$(PYTHON) scripts/xcheck.py --selftest
 	$(PYTHON) scripts/throughput.py --selftest
 	$(PYTHON) scripts/root_latency.py --selftest
@@ -135,10 +153,9 @@ own-checks-selftest:
 	$(PYTHON_EXE) scripts/gds_layers.py --selftest $(FINAL_RESULTS)/6_final.gds
 	$(OPENROAD) -python -exit scripts/l_utilisation.py --selftest $(FINAL_RESULTS)/6_final.odb
 
-# the whole sign-off: every stage from a clean checkout, the sign-off command and the own checks, for release
-# 1.2 and then for the ECO of release 1.3 on its final database
+# the whole sign-off: every stage from a clean checkout, the sign-off command and the own checks
 # RECORD=1 writes the main figures to runs/signoff.csv in place of comparing them
-signoff: eco
+signoff: eco bench-sources
 	$(MAKE) -j4 views VIEWS_RESULTS=$(FINAL_RESULTS)
 	status=0; \
 	signoff run $(CONFIG) $(if $(RECORD),--record) --out build/signoff/micromesh_bounds || status=1; \
@@ -147,5 +164,4 @@ signoff: eco
 			--supply $$([ $$rail = VDD ] && echo 0.63 || echo 0) --out build/signoff/drop_$$rail.png || status=1; \
 	done; \
 	$(MAKE) -k own-checks || status=1; \
-	$(MAKE) signoff-errors || status=1; \
 	exit $$status

@@ -60,11 +60,11 @@
   "bench": {
     "top": "micromesh_bounds_tb",
     "files": [
-      "tb/micromesh_bounds_tb.sv"
+      "build/bench/src/tb/micromesh_bounds_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "build/bench/src/tests/cases"
     ],
     "seconds": 40,
     "plusargs": [
@@ -78,7 +78,8 @@
       "+test=modes",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=errors"
     ],
     "timescale": "1ns/1ps"
   },

@@ -61,8 +61,8 @@ reason = "accesses are 32-bit, and an access starts in the setup phase on apb_ps
 
 [[allow]]
 what = "unread_input"
-names = ["apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
-reason = "MODE, the only writable register, has fields in bits 1 to 0 and 8 alone"
+names = ["apb_pwdata[2]", "apb_pwdata[3]", "apb_pwdata[4]", "apb_pwdata[5]", "apb_pwdata[6]", "apb_pwdata[7]", "apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "MODE has fields in bits 1 to 0 and 8 alone, and an ERRORS write reads bits 0 and 16"
 
 # scan is stitched after synthesis
 [[inserted]]
@@ -164,6 +164,12 @@ reason = "MODE is held in the APB domain from the request until the acknowledge,
 
 [[crossing]]
 scheme = "qualified"
+from = ["apb_side.held_clear_malformed", "apb_side.held_clear_dropped"]
+to = ["core_side.clear_malformed", "core_side.clear_dropped"]
+reason = "the clear bits of an ERRORS write are held in the APB domain from the request until the acknowledge, and the core loads them on the synchronised request"
+
+[[crossing]]
+scheme = "qualified"
 from = ["core_side.held_errors", "core_side.held_status", "core_side.held_triangles"]
 to = ["apb_side.prdata"]
 reason = "the status words are held in the core domain until the request falls, and the APB side reads them on the synchronised acknowledge"
@@ -174,17 +180,18 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["core_reset_sync.first", "core_reset_sync.second"]
 modes = ["func"]
-reason = "asserted at once, released through the core domain's reset synchroniser"
+reason = "asserted at once on the port gates through the asynchronous set of the second stage, and released at the second clk edge; the core's registers take it from two further stages, at the second clk edge after rst_n falls and the fourth after it rises"
 
 [[crossing]]
 scheme = "reset"
 from = ["apb_rst_n"]
-to = ["apb_reset_sync.first", "apb_reset_sync.second", "core_seen_sync.first", "core_seen_sync.second"]
+to = ["apb_reset_sync.first", "apb_reset_sync.second"]
 modes = ["func"]
-reason = "asserted at once, released through the APB domain's reset synchronisers"
+reason = "asserted at once on the apb_pready gate through the asynchronous set of the second stage, and released at the second apb_clk edge; the APB registers take it from two further stages, at the second apb_clk edge after apb_rst_n falls and the fourth after it rises"
 
 [[crossing]]
-scheme = "reset"
-from = ["core_reset_sync.second"]
+scheme = "synchroniser"
+from = ["core_reset_sync.fourth_stage"]
+to = ["core_seen_sync.first_stage"]
 modes = ["func"]
-reason = "the core reset sets the APB side's core-reset flag at once, and its release is retimed in apb_clk"
+reason = "the core registers' reset, asserted and released at clk edges, enters the APB domain through two flip-flops, so that every APB register sees the core-reset flag set and cleared at the same apb_clk edge"

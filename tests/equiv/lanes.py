@@ -18,8 +18,8 @@ UNITS = {
     "rounding_adder": {
         "files": SHARED,
         "module": "rounding_adder",
-        "parameters": "#(.WIDTH(62), .PRODUCT_WIDTH(36))",
-        "inputs": {"product_sum": 36, "product_carry": 36, "addend": 61, "sticky": 1, "product_sign": 1,
+        "parameters": "#(.WIDTH(63), .PRODUCT_WIDTH(37))",
+        "inputs": {"product_sum": 37, "product_carry": 37, "addend": 62, "sticky": 1, "product_sign": 1,
                    "addend_sign": 1, "subtract": 1, "lsb_exponent": 12, "special": 1},
         "outputs": {"result_down": 32, "result_up": 32},
         "depth": 4,
@@ -56,15 +56,6 @@ UNITS = {
         "depth": 6,
         "mutation": ("result_up <= count_special ? {count_sign, 31'h7f80_0000}",
                      "result_up <= count_special ? {count_sign, 31'h7f80_0001}"),
-    },
-    "offset_multiply_add": {
-        "files": SHARED + ["rtl/addend_align.sv", "rtl/offset_multiply_add.sv"],
-        "module": "offset_multiply_add",
-        "parameters": "",
-        "inputs": {"scale": 32, "height": 11, "bias": 32},
-        "outputs": {"result_down": 32, "result_up": 32},
-        "depth": 5,
-        "mutation": ("sum_total[WIDTH-26:0] & filled[WIDTH-2:24]", "sum_total[WIDTH-26:0] & filled[WIDTH-3:23]"),
     },
 }
 
