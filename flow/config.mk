@@ -60,7 +60,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PRE_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_enable.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/supply_connect.tcl
-export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scan_enable.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/resize_prepare.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
 # routing

@@ -60,7 +60,7 @@ global-place_command = $(ORFS) clean_place && $(ORFS) do-3_1_place_gp_skip_io do
 global-place: floorplan
 	$(STAGE)
 
-place_inputs = flow/scan_enable.tcl flow/scan_stitch.tcl
+place_inputs = flow/scan_enable.tcl flow/resize_prepare.tcl flow/scan_stitch.tcl
 place_results = $(addprefix $(FLOW_RESULTS)/,3_4_place_resized.odb 3_5_place_dp.odb 3_place.odb 3_place.sdc)
 place_command = $(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
