@@ -172,7 +172,11 @@ is the ``-reference_pin`` register in the hand-off SDC.
 Every port is driven as if by ``BUFx4_ASAP7_75t_L`` and every output is
 loaded with 4 fF. In shift every timed port has 2 ns each way at 100 MHz.
 Every stream port is registered at the pin except ``out_ready``, which reaches
-the load enable of the output register through logic.
+the load enable of the output register through logic. ``in_ready``,
+``out_valid`` and ``apb_pready`` also pass a gate with their domain's
+asynchronously asserted reset, so they fall at any time in the cycle in which
+that reset is asserted. The receiving block must be reset together with this
+one or take that fall as asynchronous.
 
 Timing models
 =============

@@ -134,9 +134,14 @@ valid and ready are both high. The sender holds valid, data, kind and last
 until the transfer. ``in_ready`` and ``out_valid`` are low while the core is in
 reset, and ``apb_pready`` while the APB domain is in reset.
 
-The stream inputs and outputs are registered at the pins. ``out_ready`` is the
-one input that reaches logic ahead of a register: it enables the output
-register and its skid register, so that each beat is taken exactly once.
+The stream inputs and outputs are registered at the pins, but ``in_ready``,
+``out_valid`` and ``apb_pready`` pass a gate with their domain's asynchronously
+asserted reset, as :doc:`specification` requires. They can therefore fall at
+any time in the cycle in which that reset is asserted, and the block on the
+other side must be reset together with this one or take that fall as
+asynchronous. ``out_ready`` is the one input that reaches logic ahead of a
+register: it enables the output register and its skid register, so that each
+beat is taken exactly once.
 
 APB registers
 =============
@@ -146,7 +151,8 @@ the setup phase on ``apb_psel``, so ``apb_penable`` is not read, and
 ``apb_pready`` rises in the access phase at the earliest. Write data bits outside
 the listed fields are not read. An access to an
 address that is not listed, and a write to a read-only register, completes with
-``apb_pslverr`` high, reads zero and has no effect.
+``apb_pslverr`` high, reads zero and has no effect. Bits outside the listed
+fields read as zero.
 
 .. list-table::
    :header-rows: 1
@@ -171,9 +177,12 @@ address that is not listed, and a write to a read-only register, completes with
      - ``STATUS``
      - read
      - core
-     - [0] IDLE, no triangle accepted and unsent; [1] HOLDING, input stopped by
-       HOLD at a triangle boundary; [14:8] OUTSTANDING, triangles accepted and
-       unsent (0 to 64)
+     - [0] IDLE, no triangle outstanding and no accepted beat waiting in the
+       input registers; [1] HOLDING, ``MODE.HOLD`` is set, no triangle is open
+       and the input registers are empty, so ``in_ready`` is low at a boundary,
+       whether or not a beat is offered; [14:8] OUTSTANDING, triangles whose
+       first record beat the input unit has taken and whose group is not yet
+       sent (0 to 64)
    * - 0x00C
      - ``TRIANGLES``
      - read
@@ -190,9 +199,10 @@ address that is not listed, and a write to a read-only register, completes with
 ``CAPABILITY`` and a ``MODE`` read complete in the first access cycle. ``MODE``
 reads the APB copy. A ``MODE`` write, an ``ERRORS`` write and a read of a
 core-domain status register wait for the handshake with the core (about three
-``clk`` cycles and three ``apb_clk`` cycles). While the core is in reset, or its
-reset has not yet been seen to end, such an access completes in its first
-access cycle with ``apb_pslverr`` high and no effect.
+``clk`` cycles and three ``apb_clk`` cycles). While the APB side's flag of the
+core reset is set (from the second ``apb_clk`` edge after the core's registers
+enter reset to the second edge after they leave it), such an access completes
+in its first access cycle with ``apb_pslverr`` high and no effect.
 
 Every exchange with the core carries the APB copy of ``MODE`` and two clear
 bits. A ``MODE`` write sends its write data as the new ``MODE``. Every other
@@ -265,6 +275,10 @@ Where requests meet
      - APB write, core reset
      - the reset wins; the write completes with ``apb_pslverr`` high, and the
        reset clears both counts
+   * - ``ERRORS`` write
+     - APB write, ``apb_rst_n``
+     - the reset wins and the write ends without a response; the counts may
+       or may not be cleared
    * - output beat
      - ``out_ready`` with ``rst_n`` falling
      - ``out_valid`` falls with the reset; a beat is either taken before the

@@ -3,7 +3,7 @@ Microarchitecture
 =================
 
 The block is one flat module, ``micromesh_bounds``, with the parameter
-``LANES`` (3, 6 or 9). All units run on ``clk`` except ``apb_regs``.
+``LANES`` (3 or 6). All units run on ``clk`` except ``apb_regs``.
 
 Units
 =====
@@ -54,7 +54,8 @@ Units
 
 Leaf wrappers: ``sram_64x256``, ``sram_256x128``, ``sram_256x64``,
 ``clock_gate`` (ICG cell with test enable), ``sync_cell`` (two-stage
-synchroniser) and ``reset_sync``.
+synchroniser) and ``reset_sync`` (a reset flag set at once for the port gates,
+and two more stages that give the registers the reset at clock edges).
 
 Internal interfaces
 ===================

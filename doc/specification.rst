@@ -29,7 +29,8 @@ A base triangle is sent as one record followed directly by all of its
 displacement blocks. The next record follows only after the last block of the
 previous triangle. Every item is two 256-bit beats, the low half of the item
 first. ``in_kind`` is 0 on record beats and 1 on block beats. ``in_last`` is 1
-on the last beat of the triangle's last block and 0 on every other beat.
+on the last beat of the triangle's last block and 0 on every other beat. A beat
+is accepted at the ``clk`` edge of its transfer at the port.
 
 Record
 ------
@@ -462,9 +463,8 @@ all box bits zero, the malformed bit set, depth and index zero, and
 number.
 
 From the beat that shows the fault, the input unit drops block beats. A block
-beat with ``in_last`` high is dropped and ends the triangle. A record beat ends
-the triangle and is taken as the first beat of the next record. A block beat
-that arrives while no triangle is open is dropped and counted. ``in_ready``
+beat with ``in_last`` high is dropped and ends the triangle. A block beat that
+arrives while no triangle is open is dropped and counted. ``in_ready``
 stays high while beats are dropped. The counts of malformed triangles and of
 dropped beats are in the ``ERRORS`` register. Both saturate at 0xFFFF. A core
 reset clears both, and an ``ERRORS`` write clears the one whose bit is set
@@ -472,10 +472,10 @@ reset clears both, and an ``ERRORS`` write clears the one whose bit is set
 restart a count without a reset. The cycles at which a clear meets a count are
 given in :doc:`interface`.
 
-A record beat that directly follows the first beat of a record is taken as its
-second beat, also when the first beat showed a fault. A record beat with
-``in_last`` high makes the triangle malformed but does not end it. Only a block
-beat with ``in_last`` high ends a triangle. Every dropped block beat counts in
+``in_last`` on a record beat makes the triangle malformed but never ends it. A
+record beat that directly follows the first beat of a record is its second
+beat, also when the first beat showed a fault. Any other record beat in an open
+triangle ends it and is taken as the first beat of the next record. Every dropped block beat counts in
 ``ERRORS``, the beat that shows the fault included. Record beats are never
 dropped, and blocks queued before the fault are not counted as dropped. A
 malformed triangle counts once, at its first fault, and its group is sent in
@@ -586,8 +586,9 @@ Memories
 
 Every SRAM reads in the cycle after its address is given. A record-queue entry
 is freed when its triangle's group has been sent, so at most 64 triangles are
-outstanding, the table index never reaches an entry that is still to be sent,
-and a full record queue lowers ``in_ready``. The access rules of each memory
+outstanding and the table index never reaches an entry that is still to be
+sent. A full record queue lowers ``in_ready``, and at most two beats accepted
+before it falls wait in the input registers. The access rules of each memory
 are listed in :doc:`interface`.
 
 A group is sent only when its base-triangle box and all its node boxes have been
@@ -621,10 +622,12 @@ Clocks and resets
      - 10 ns
 
 ``rst_n`` resets the core domain and ``apb_rst_n`` the APB domain. Both are
-asynchronous and active low. Each is synchronised in its own domain, asserted
-at once and released after two edges of the domain's clock. The flip-flops
-behind the synchroniser take a synchronous reset, and every clock gate is open
-while its domain is in reset.
+asynchronous and active low. Each is synchronised in its own domain. The
+domain's port gates take it at once, and its registers take it at the second
+edge of the domain's clock after it falls and leave it at the fourth edge after
+it rises, so that every register sees it change at the same edge. The
+flip-flops take a synchronous reset, and every clock gate is open while its
+domain is in reset.
 
 ``in_ready``, ``out_valid`` and ``apb_pready`` are low from the moment that
 their domain's reset is asserted, with the clock running or stopped, so no port
@@ -638,13 +641,15 @@ takes a transfer while the logic behind it is in reset.
      - derivation
    * - ``rst_n``
      - 40 ns, with both clocks running
-     - three ``apb_clk`` periods for the APB side to see the core reset and
-       abort its request, plus the handshake's round trip (three ``clk``
-       cycles and three ``apb_clk`` cycles), rounded up
+     - two ``clk`` periods for the core's registers to enter reset, three
+       ``apb_clk`` periods for the APB side to see it and abort its request,
+       and the handshake's round trip (three ``clk`` and three ``apb_clk``
+       cycles), less the three ``clk`` periods by which the core's registers
+       leave reset after ``rst_n`` rises (31.8 ns), rounded up
    * - ``apb_rst_n``
      - 20 ns, with ``apb_clk`` running
-     - two ``apb_clk`` edges to release the synchroniser and two to clear the
-       request register
+     - two ``apb_clk`` edges for the registers to enter reset, one to clear
+       the request register and one for the synchroniser's first stage
 
 Both resets may be applied together, in either order and with any overlap.
 
@@ -653,12 +658,13 @@ Reset of one domain alone
 
 A core reset alone clears every triangle in flight, both queues, the banks and
 the counters. Outputs in flight are lost; nothing that was accepted before the
-reset is sent after it. The APB side sees the core reset through a synchronised
-flag that is set at once. While the flag is set, an access to a core-domain
-register (a write of ``MODE`` or ``ERRORS``, a read of ``STATUS``,
-``TRIANGLES`` or ``ERRORS``) completes in its first access cycle with
-``apb_pslverr`` high and no effect, and a request in
-flight is ended the same way. When the flag falls, the APB side sends ``MODE``
+reset is sent after it. The APB side sees the core reset through a flag that is
+synchronised into ``apb_clk``: it is set at the second ``apb_clk`` edge after
+the core's registers enter reset and cleared at the second edge after they
+leave it. While the flag is set, an access to a core-domain register (a write of
+``MODE`` or ``ERRORS``, a read of ``STATUS``, ``TRIANGLES`` or ``ERRORS``)
+completes in its first access cycle with ``apb_pslverr`` high and no effect, and
+a request in flight is ended the same way at the edge after the flag is set. When the flag falls, the APB side sends ``MODE``
 to the core again. The core keeps ``in_ready`` low until ``MODE`` has arrived.
 A core reset never changes the value that ``MODE`` reads back.
 
@@ -674,8 +680,8 @@ a four-phase request and acknowledge handshake with held data. A ``MODE`` write
 completes on APB only when the core has taken the value. The core samples its
 copy of ``MODE`` when a triangle's first record beat is accepted, and the
 triangle keeps that value through every unit. A triangle whose first beat is
-accepted after a ``MODE`` write has completed uses the new value. Triangles
-accepted earlier use the old one.
+accepted after the core has taken a ``MODE`` write uses the new value, and one
+accepted before uses the old one.
 
 ``MODE.HOLD`` keeps ``in_ready`` low between triangles, so that software can
 stop the input at a triangle boundary and wait for ``STATUS.IDLE``.

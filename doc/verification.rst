@@ -159,9 +159,14 @@ Equivalence with release 1.0
 
 Release 1.1 made the corner generator, the lanes' rounding adders and the
 input unit smaller without a change at their ports. ``make equiv`` compares
-each changed unit with its release 1.0 source, which is kept in
-``tests/equiv/release`` (copied from commit ``c47e151`` by
-``make equiv-copies``) and renamed when it is read.
+each such unit whose function has not changed since with its release 1.0
+source, which is kept in ``tests/equiv/release`` (copied from commit
+``c47e151`` by ``make equiv-copies``) and renamed when it is read. The input
+unit (framing after a dropped beat, and the ``ERRORS`` clears) and the offset
+multiply-add (one more bit below the product) changed function in release 1.4,
+so they are no longer compared with release 1.0. Their comparisons,
+``tests/equiv/input.py`` and the ``offset_multiply_add`` entry of
+``tests/equiv/lanes.py``, run at commit ``5314565``.
 
 .. list-table::
    :header-rows: 1
@@ -170,7 +175,7 @@ each changed unit with its release 1.0 source, which is kept in
      - Method
      - Depth
    * - ``rounding_adder`` (offset unit widths), ``lane_multiply_add`` (both
-       roundings), ``expansion_lane``, ``offset_multiply_add``
+       roundings), ``expansion_lane``
      - Yosys SAT proof that every output agrees (``tests/equiv/lanes.py``)
      - pipeline depth plus two cycles, from any start state
    * - ``midpoint_adder``, each rounding built alone and both together
@@ -184,23 +189,13 @@ each changed unit with its release 1.0 source, which is kept in
      - Verilator co-simulation with random slot loads and jobs, every port on
        every cycle
      - 200,000 cycles at ``BEAT_CYCLES = 2``
-   * - ``input_unit``
-     - Verilator co-simulation of a triangle stream with framing faults,
-       random ready, mode and reset (``tests/equiv/input.py``)
-     - 100,000 cycles in continuous integration
-   * - ``input_unit``
-     - Yosys miter from reset, ``make equiv-input-proof`` (about 26 minutes,
-       outside continuous integration)
-     - 16 cycles, bounded
 
 The lanes' units are pipelines without feedback, so an output depends only on
 the inputs of the last few cycles, and a proof over the cycles after the
-pipeline depth holds for every cycle of every run. The corner generator and
-the input unit hold state, so their co-simulations start both copies from
-all-zero registers, since registers without reset would otherwise differ
-before their first write. The input unit's bounded proof is not an induction,
-because its slice copies of the skid count equal the count only in reachable
-states. ``make equiv-selftest`` applies a known wrong edit to a copy of each
+pipeline depth holds for every cycle of every run. The corner generator holds
+state, so its co-simulation starts both copies from all-zero registers, since
+registers without reset would otherwise differ before their first write.
+``make equiv-selftest`` applies a known wrong edit to a copy of each
 unit, and every check must then fail.
 
 Project checks
