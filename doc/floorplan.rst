@@ -47,9 +47,11 @@ x = 200.232 um and y = 116.640 um in die coordinates. The die covers
 (2.0%) less than release 1.0 (334.368 um by 210.600 um, derived from 16,573 um2
 of cells).
 
-The floorplan step fails when a netlist fills the fixed L outside 50% to 54%,
-two points either side of the derivation. A netlist outside that band needs a
-new outline, which changes the chip's floorplan.
+The floorplan step fails when a netlist fills the fixed L outside 49% to 54%,
+three points below the derivation and two above. The outline is frozen, so a
+smaller netlist only leaves room, and Yosys and ABC map even unchanged modules
+some tens of um2 differently from one netlist to the next. A netlist outside
+that band needs a new outline, which changes the chip's floorplan.
 
 Macros
 ======

@@ -5,8 +5,6 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import floorplan
 
 # the band check must pass the netlist and fail it a fifth larger or a tenth smaller
-# the band test inside floorplan.py --selftest grows the netlist by a tenth only, which the 1.2
-# netlist at 50.1 % of the L does not push out of the band; that file is a key of the floorplan stage
 odb_path = sys.argv[sys.argv.index("--odb") + 1]
 block, micron, cell_area, macros, ports = floorplan.read_design(odb_path)
 roles = floorplan.assign_roles(macros)
@@ -18,7 +16,7 @@ l_area = width * height - (width - notch_x) * (height - notch_y)
 band = floorplan.band_failure(cell_area + macro_area, l_area)
 grown = floorplan.band_failure(1.2 * cell_area + macro_area, l_area)
 shrunk = floorplan.band_failure(0.9 * cell_area + macro_area, l_area)
-print("netlist:", band or f"{100 * (cell_area + macro_area) / l_area:.1f}% of the L")
+print("netlist:", band or f"{100 * (cell_area + macro_area) / l_area:.2f}% of the L")
 print("grown netlist:", grown)
 print("shrunk netlist:", shrunk)
 if band or not grown or not shrunk:

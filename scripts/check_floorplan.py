@@ -6,9 +6,8 @@ from pathlib import Path
 import odb
 
 sys.path.insert(0, str(Path(__file__).resolve().parent.parent / "flow"))
-from floorplan import ASPECT, CHANNEL, HALO, INPUT_GAP, NOTCH_HEIGHT, NOTCH_WIDTH, UTILISATION, assign_roles  # noqa: E402
+from floorplan import ASPECT, CHANNEL, HALO, INPUT_GAP, NOTCH_HEIGHT, NOTCH_WIDTH, UTILISATION, UTILISATION_BAND, assign_roles  # noqa: E402
 
-UTILISATION_TOLERANCE = 0.02
 RATIO_TOLERANCE = 0.01
 ROUTING_LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7"]
 REMOVED_LAYERS = {"V7", "M8", "V8", "M9", "V9", "Pad"}
@@ -333,9 +332,9 @@ def run(placed_path, floorplan_path, config, platform, legal=True):
     _, floorplan_block = load(floorplan_path)
     floorplan_core = l_shape(floorplan_block)
     share = utilisation(floorplan_block, floorplan_core, micron) if floorplan_core else 0.0
-    report.expect(abs(share - UTILISATION) <= UTILISATION_TOLERANCE,
-                  f"floorplan utilisation is {100 * share:.1f}%, planned {100 * UTILISATION:.0f} +/- "
-                  f"{100 * UTILISATION_TOLERANCE:.0f}%")
+    report.expect(UTILISATION_BAND[0] <= share <= UTILISATION_BAND[1],
+                  f"floorplan utilisation is {100 * share:.1f}%, planned {100 * UTILISATION:.0f}%, band "
+                  f"{100 * UTILISATION_BAND[0]:.0f} to {100 * UTILISATION_BAND[1]:.0f}%")
 
     check_notch(report, block, legal)
     box = check_macros(report, block, core, micron)
