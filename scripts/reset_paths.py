@@ -56,6 +56,9 @@ class Netlist:
             for bit in net["bits"]:
                 if not constant(bit) and (bit not in self.names or self.names[bit].startswith("$")):
                     self.names[bit] = name
+        # nets driven by tie cells are constants too
+        self.tied = {bit for name in self.cells if self.cells[name]["type"].startswith("TIE")
+                     for bit in self.outputs(name)}
         self.output_bits = set()
         for name, port in module["ports"].items():
             if port["direction"] == "output":
@@ -74,7 +77,8 @@ class Netlist:
 
     def live_async(self, name):
         cell = self.cells[name]
-        return any(not all(constant(bit) for bit in cell["connections"].get(pin, ["1"])) for pin in ASYNC_PINS)
+        return any(not all(constant(bit) or bit in self.tied for bit in cell["connections"].get(pin, ["1"]))
+                   for pin in ASYNC_PINS)
 
     def flags(self):
         # flip-flops set or cleared by a live signal change at any time, so their outputs are asynchronous

@@ -25,13 +25,17 @@ module apb_cdc_tb;
   logic        apb_pready;
   logic        pslverr;
 
+  logic        core_port_n;
   logic        core_reset_n;
+  logic        apb_port_n;
   logic        apb_reset_n;
   logic        core_seen_n;
 
   logic        request;
   logic [1:0]  held_mode_depth;
   logic        held_mode_hold;
+  logic        held_clear_malformed;
+  logic        held_clear_dropped;
   logic        acknowledge;
   logic [31:0] held_status;
   logic [31:0] held_triangles;
@@ -39,6 +43,8 @@ module apb_cdc_tb;
   logic [1:0]  mode_depth;
   logic        mode_hold;
   logic        mode_valid;
+  logic        clear_malformed;
+  logic        clear_dropped;
 
   logic [31:0] counter = '0;
 
@@ -64,6 +70,7 @@ module apb_cdc_tb;
     .clk            (clk),
     .reset_n        (rst_n),
     .test_mode      (test_mode),
+    .port_reset_n   (core_port_n),
     .synced_reset_n (core_reset_n)
   );
 
@@ -71,14 +78,14 @@ module apb_cdc_tb;
     .clk            (apb_clk),
     .reset_n        (apb_rst_n),
     .test_mode      (test_mode),
+    .port_reset_n   (apb_port_n),
     .synced_reset_n (apb_reset_n)
   );
 
-  reset_sync core_seen_sync (
-    .clk            (apb_clk),
-    .reset_n        (core_reset_n && apb_rst_n),
-    .test_mode      (test_mode),
-    .synced_reset_n (core_seen_n)
+  sync_cell core_seen_sync (
+    .clk      (apb_clk),
+    .data_in  (core_reset_n),
+    .data_out (core_seen_n)
   );
 
   apb_regs #(
@@ -98,13 +105,15 @@ module apb_cdc_tb;
     .request         (request),
     .held_mode_depth (held_mode_depth),
     .held_mode_hold  (held_mode_hold),
+    .held_clear_malformed (held_clear_malformed),
+    .held_clear_dropped   (held_clear_dropped),
     .acknowledge     (acknowledge),
     .held_status     (held_status),
     .held_triangles  (held_triangles),
     .held_errors     (held_errors)
   );
 
-  assign apb_pready = pready_reg && apb_reset_n;
+  assign apb_pready = pready_reg && apb_port_n;
 
   core_regs core (
     .clk             (clk),
@@ -112,6 +121,8 @@ module apb_cdc_tb;
     .request         (request),
     .held_mode_depth (held_mode_depth),
     .held_mode_hold  (held_mode_hold),
+    .held_clear_malformed (held_clear_malformed),
+    .held_clear_dropped   (held_clear_dropped),
     .acknowledge     (acknowledge),
     .idle            (counter[8]),
     .holding         (counter[7]),
@@ -124,7 +135,9 @@ module apb_cdc_tb;
     .held_errors     (held_errors),
     .mode_depth      (mode_depth),
     .mode_hold       (mode_hold),
-    .mode_valid      (mode_valid)
+    .mode_valid      (mode_valid),
+    .clear_malformed (clear_malformed),
+    .clear_dropped   (clear_dropped)
   );
 
   // status source: one count per core cycle, never reset, so a copy can be placed in time
@@ -145,20 +158,49 @@ module apb_cdc_tb;
   // model state
   logic [1:0] model_depth = 2'd3;
   logic       model_hold = 1'b0;
-  realtime    last_core_reset_low = -1000.0;
   realtime    last_apb_reset_low = -1000.0;
 
-  always @(rst_n or apb_rst_n) begin
-    if (!rst_n)
-      last_core_reset_low = $realtime;
-    if (!apb_rst_n)
-      last_apb_reset_low = $realtime;
-  end
-
-  always @(posedge rst_n)
-    last_core_reset_low = $realtime;
+  always @(negedge apb_rst_n)
+    last_apb_reset_low = $realtime;
   always @(posedge apb_rst_n)
     last_apb_reset_low = $realtime;
+
+  // register resets lag the port resets, and the flag lags the core register reset, by two
+  // edges, each history taking the value from before the edge as the stages do
+  logic [1:0] core_port_history = 2'bxx;
+  logic [1:0] apb_port_history = 2'bxx;
+  logic [1:0] flag_history = 2'bxx;
+  logic [1:0] core_test_history = 2'b11;
+  logic [1:0] apb_test_history = 2'b11;
+  int         reset_checks = 0;
+
+  always @(posedge clk) begin
+    core_port_history <= {core_port_history[0], core_port_n};
+    core_test_history <= {core_test_history[0], test_mode};
+    #0.01;
+    if (!test_mode && core_test_history == 2'b00 && !$isunknown(core_port_history)) begin
+      reset_checks++;
+      if (core_reset_n !== core_port_history[1])
+        fail("core register reset is not the port reset of two edges before");
+    end
+  end
+
+  always @(posedge apb_clk) begin
+    apb_port_history <= {apb_port_history[0], apb_port_n};
+    apb_test_history <= {apb_test_history[0], test_mode};
+    flag_history <= {flag_history[0], core_reset_n};
+    #0.01;
+    if (!test_mode && apb_test_history == 2'b00 && !$isunknown(apb_port_history)) begin
+      reset_checks++;
+      if (apb_reset_n !== apb_port_history[1])
+        fail("apb register reset is not the port reset of two edges before");
+    end
+    if (!$isunknown(flag_history)) begin
+      reset_checks++;
+      if (core_seen_n !== flag_history[1])
+        fail("core reset flag is not the core register reset of two apb_clk edges before");
+    end
+  end
 
   // ready falls with the apb reset, clock running or not
   always @(negedge apb_rst_n) begin
@@ -173,6 +215,38 @@ module apb_cdc_tb;
       fail("apb_pready high in apb reset");
   end
 
+  // ERRORS writes whose clear may still arrive, newest last
+  int         clear_number [$];
+  logic [1:0] clear_bits [$];
+  logic       clear_seen [$];
+  int         clears = 0;
+
+  function automatic int clear_find(input int number);
+    foreach (clear_number[position])
+      if (clear_number[position] == number)
+        return position;
+    return -1;
+  endfunction
+
+  // an exchange that completed later shows that the core has loaded no older request since
+  function automatic void clear_retire(input int number);
+    for (int position = clear_number.size() - 1; position >= 0; position--)
+      if (clear_number[position] <= number) begin
+        clear_number.delete(position);
+        clear_bits.delete(position);
+        clear_seen.delete(position);
+      end
+  endfunction
+
+  task automatic clear_take(input logic [1:0] bits);
+    for (int position = clear_number.size() - 1; position >= 0; position--)
+      if (clear_bits[position] == bits && !clear_seen[position]) begin
+        clear_seen[position] = 1'b1;
+        return;
+      end
+    fail($sformatf("clear %b with no ERRORS write that asks for it", bits));
+  endtask
+
   // core reset: mode_valid low in reset, acknowledge only for a fresh request
   logic request_low_seen = 1'b0;
   logic acknowledge_before = 1'b0;
@@ -184,9 +258,16 @@ module apb_cdc_tb;
   always @(negedge clk) begin
     if (!core_reset_n) begin
       request_low_seen = 1'b0;
-      if (reset_at_edge && (mode_valid || acknowledge))
+      if (reset_at_edge && (mode_valid || acknowledge || clear_malformed || clear_dropped))
         fail("core handshake state not cleared in reset");
     end else begin
+      if (clear_malformed || clear_dropped) begin
+        clears++;
+        checks++;
+        if (!(acknowledge && !acknowledge_before))
+          fail("clear not in the cycle after the load");
+        clear_take({clear_dropped, clear_malformed});
+      end
       if (acknowledge && !acknowledge_before) begin
         checks++;
         if (!request_low_seen)
@@ -200,7 +281,7 @@ module apb_cdc_tb;
 
   // held registers change only when a request loads them
   logic [95:0] core_held_before;
-  logic [2:0]  apb_held_before;
+  logic [4:0]  apb_held_before;
   logic        request_before = 1'b0;
 
   always @(posedge clk) begin
@@ -211,11 +292,12 @@ module apb_cdc_tb;
   end
 
   always @(posedge apb_clk) begin
-    apb_held_before <= {held_mode_depth, held_mode_hold};
+    apb_held_before <= {held_mode_depth, held_mode_hold, held_clear_dropped, held_clear_malformed};
     request_before <= request;
     #0.01;
-    if ({held_mode_depth, held_mode_hold} !== apb_held_before && !(request && !request_before))
-      fail("held mode changed without a new request");
+    if ({held_mode_depth, held_mode_hold, held_clear_dropped, held_clear_malformed} !== apb_held_before
+        && !(request && !request_before))
+      fail("held mode or clear changed without a new request");
   end
 
   // apb master
@@ -223,20 +305,26 @@ module apb_cdc_tb;
   logic        last_error;
   int          last_wait;
   logic        last_done;
+  int          flag_first;
 
   task automatic apb_access(input logic write, input logic [11:0] address, input logic [31:0] data);
     realtime start;
     last_done = 1'b0;
     last_wait = 0;
+    flag_first = -1;
     @(negedge apb_clk);
     psel = 1'b1;
     penable = 1'b0;
     pwrite = write;
     paddr = address;
     pwdata = data;
+    if (!core_seen_n)
+      flag_first = 0;
     @(negedge apb_clk);
     penable = 1'b1;
     while (!apb_pready && last_wait < 200 && apb_rst_n) begin
+      if (flag_first < 0 && !core_seen_n)
+        flag_first = last_wait + 1;
       @(negedge apb_clk);
       last_wait++;
     end
@@ -271,6 +359,23 @@ module apb_cdc_tb;
   int aborted_core = 0;
   int resets_core = 0;
   int resets_apb = 0;
+  int errors_writes = 0;
+  int access_number = 0;
+  int core_reset_edges = 0;
+
+  always @(posedge clk)
+    if (!core_reset_n)
+      core_reset_edges++;
+
+  // core reset flag: refused in the first access cycle, or at the edge after it is set in flight
+  // (a flag sample at a negedge is the value that apb_regs takes at the next posedge)
+  task automatic check_flag_rule(input string what, input int quick);
+    if (last_error && flag_first < 0)
+      fail($sformatf("%s refused with the core reset flag clear", what));
+    if (quick == 0 && flag_first >= 0 && (!last_error || last_wait != flag_first))
+      fail($sformatf("%s: flag set %0d cycles into the access, response after %0d cycles with error %b",
+                     what, flag_first, last_wait, last_error));
+  endtask
 
   task automatic random_access();
     int          pick;
@@ -284,6 +389,11 @@ module apb_cdc_tb;
     logic        found;
     int          which;
     int          quick;
+    int          number;
+    int          position;
+    int          resets_before;
+    logic        core_access;
+    logic [1:0]  bits;
 
     pick = $urandom_range(99, 0);
     write = $urandom_range(1, 0);
@@ -305,25 +415,38 @@ module apb_cdc_tb;
     if (address[11:2] == 10'h001 && pick < 40)
       data[1:0] = 2'($urandom);
     which = int'(address[11:2]);
+    core_access = (which == 1 && write) || (which >= 2 && which <= 3 && !write) || which == 4;
+    bits = {data[16], data[0]};
+
+    access_number++;
+    number = access_number;
+    if (which == 4 && write && bits != 2'b00) begin
+      clear_number.push_back(number);
+      clear_bits.push_back(bits);
+      clear_seen.push_back(1'b0);
+    end
 
     start = $realtime;
     count_start = counter;
+    resets_before = core_reset_edges;
     apb_access(write, address, data);
     count_end = counter;
     if (!last_done) begin
       checks++;
-      if (last_apb_reset_low < start - 3.0 * 2.0 * apb_half && apb_rst_n)
+      if (last_apb_reset_low < start - 4.0 * 2.0 * apb_half && apb_rst_n)
         fail($sformatf("access %b to %h did not complete: request %b ack %b pending %b resend %b armed %b seen_n %b core_n %b",
                        write, address, request, acknowledge, apb.access_pending, apb.resend_pending, core.armed,
                        core_seen_n, core_reset_n));
       return;
     end
-    // an access that starts while the apb synchroniser releases waits for its first cycle
-    quick = (last_apb_reset_low >= start - 3.0 * 2.0 * apb_half) ? 5 : 0;
+    // an access that starts while the apb registers leave reset waits for its first cycle
+    quick = (last_apb_reset_low >= start - 4.0 * 2.0 * apb_half) ? 5 : 0;
     if (last_wait > longest_wait && !last_error)
       longest_wait = last_wait;
-    core_was_down = last_core_reset_low >= start - 3.0 * 2.0 * apb_half - 3.0 * 2.0 * clk_half || !rst_n;
+    core_was_down = core_reset_edges != resets_before || !core_reset_n;
     checks++;
+    if (core_access)
+      check_flag_rule($sformatf("%s to %h", write ? "write" : "read", address), quick);
 
     case (which)
       0: begin
@@ -338,8 +461,6 @@ module apb_cdc_tb;
             fail($sformatf("MODE read %h expected %h", last_data, mode_word()));
         end else if (last_error) begin
           aborted_core++;
-          if (!core_was_down)
-            fail("MODE write refused with the core running");
         end else begin
           completed_core++;
           model_depth = data[1:0];
@@ -351,13 +472,28 @@ module apb_cdc_tb;
         end
       end
       2, 3, 4: begin
-        if (write) begin
+        if (write && which != 4) begin
           if (!last_error || last_wait > quick || last_data != 0)
             fail("write to a status register not refused at once");
+        end else if (write) begin
+          errors_writes++;
+          position = clear_find(number);
+          if (last_error) begin
+            aborted_core++;
+            if (flag_first == 0 && position >= 0 && clear_seen[position])
+              fail("ERRORS write refused in its first cycle cleared a count");
+          end else begin
+            completed_core++;
+            if (bits != 2'b00 && (position < 0 || !clear_seen[position]))
+              fail($sformatf("ERRORS write with clear bits %b completed before its clear", bits));
+            if (!core_was_down && (mode_depth != model_depth || mode_hold != model_hold || !mode_valid))
+              fail($sformatf("ERRORS write left the core mode %0d/%0d valid %b, apb mode %0d/%0d",
+                             mode_depth, mode_hold, mode_valid, model_depth, model_hold));
+            if (last_wait > wait_limit + quick)
+              fail($sformatf("ERRORS write took %0d cycles", last_wait));
+          end
         end else if (last_error) begin
           aborted_core++;
-          if (!core_was_down)
-            fail("status read refused with the core running");
           if (last_data != 0)
             fail("refused read returned data");
         end else begin
@@ -377,21 +513,34 @@ module apb_cdc_tb;
           fail($sformatf("unmapped address %h not refused at once", address));
       end
     endcase
+    if (core_access)
+      clear_retire(number);
   endtask
 
-  // resets at random times, often inside a handshake
+  // Resets at random times, often inside a handshake. Overlapping pulses hold the
+  // reset until the last one ends, because a release by one pulse would otherwise
+  // cut another short of the minimum length.
+  int core_holds = 0;
+  int apb_holds = 0;
+
   task automatic core_reset_pulse(input real length);
+    core_holds++;
     rst_n = 1'b0;
     resets_core++;
     #(length);
-    rst_n = 1'b1;
+    core_holds--;
+    if (core_holds == 0)
+      rst_n = 1'b1;
   endtask
 
   task automatic apb_reset_pulse(input real length);
+    apb_holds++;
     apb_rst_n = 1'b0;
     resets_apb++;
     #(length);
-    apb_rst_n = 1'b1;
+    apb_holds--;
+    if (apb_holds == 0)
+      apb_rst_n = 1'b1;
     model_depth = 2'd3;
     model_hold = 1'b0;
   endtask
@@ -410,21 +559,44 @@ module apb_cdc_tb;
                      mode_valid, model_depth, model_hold));
   endtask
 
+  // called as rst_n falls: port gate at once, registers at the second edge, released at the second and fourth
   task automatic check_release(input string name, input logic clock_stopped);
-    int edges;
-    edges = 0;
+    int      edges;
+    realtime fall;
+    fall = $realtime;
     #0.01;
-    if (core_reset_n !== 1'b0)
-      fail($sformatf("%s: synchronised reset not asserted at once", name));
-    #3;
-    rst_n = 1'b1;
-    while (core_reset_n !== 1'b1 && edges < 5) begin
+    if (core_port_n !== 1'b0)
+      fail($sformatf("%s: port reset not asserted at once", name));
+    if (clock_stopped) begin
+      #2;
+      if (core_port_n !== 1'b0 || core_reset_n !== 1'b1)
+        fail($sformatf("%s: port reset %b, register reset %b with the clock stopped", name, core_port_n, core_reset_n));
+      clk_run = 1'b1;
+      fall = $realtime;
+    end
+    edges = 0;
+    while (core_reset_n !== 1'b0 && edges < 6) begin
       @(posedge clk);
       #0.01;
       edges++;
     end
     if (edges != 2)
-      fail($sformatf("%s: synchronised reset released after %0d edges", name, edges));
+      fail($sformatf("%s: register reset asserted after %0d edges", name, edges));
+    if ($realtime < fall + 40.0)
+      #(fall + 40.0 - $realtime);
+    rst_n = 1'b1;
+    edges = 0;
+    while ((core_port_n !== 1'b1 || core_reset_n !== 1'b1) && edges < 8) begin
+      @(posedge clk);
+      #0.01;
+      edges++;
+      if ((core_port_n === 1'b1) != (edges >= 2))
+        fail($sformatf("%s: port reset %b after %0d edges", name, core_port_n, edges));
+      if ((core_reset_n === 1'b1) != (edges >= 4))
+        fail($sformatf("%s: register reset %b after %0d edges", name, core_reset_n, edges));
+    end
+    if (edges != 4)
+      fail($sformatf("%s: reset released after %0d edges", name, edges));
   endtask
 
   initial begin
@@ -445,11 +617,12 @@ module apb_cdc_tb;
     apb_half = 2.5 + 0.013 * $urandom_range(40, 0);
     wait_limit = 12 + int'($ceil(10.0 * clk_half / apb_half));
 
-    // reset synchroniser: asserted at once, released after two edges, bypassed in test mode
-    #20;
+    // reset synchroniser with the clock running and stopped, bypassed in test mode
+    #40;
     rst_n = 1'b1;
     apb_rst_n = 1'b1;
     #30;
+    wait (core_reset_n === 1'b1);
     @(negedge clk);
     #0.1;
     rst_n = 1'b0;
@@ -458,26 +631,22 @@ module apb_cdc_tb;
     clk_run = 1'b0;
     #2;
     rst_n = 1'b0;
-    #0.01;
-    if (core_reset_n !== 1'b0)
-      fail("synchronised reset not asserted with the clock stopped");
-    #2;
-    clk_run = 1'b1;
     check_release("stopped clock", 1'b1);
     test_mode = 1'b1;
     #1;
     rst_n = 1'b0;
     #0.01;
-    if (core_reset_n !== 1'b0 || core_seen_n !== 1'b0)
-      fail("test mode: synchronised reset does not follow rst_n low");
+    if (core_reset_n !== 1'b0 || core_port_n !== 1'b0)
+      fail("test mode: reset does not follow rst_n low");
+    #40;
     rst_n = 1'b1;
     #0.01;
-    if (core_reset_n !== 1'b1 || core_seen_n !== 1'b1)
-      fail("test mode: synchronised reset does not follow rst_n high");
+    if (core_reset_n !== 1'b1 || core_port_n !== 1'b1)
+      fail("test mode: reset does not follow rst_n high");
     test_mode = 1'b0;
     rst_n = 1'b0;
     apb_rst_n = 1'b0;
-    #25;
+    #40;
     rst_n = 1'b1;
     apb_rst_n = 1'b1;
     check_settled("after both resets");
@@ -502,7 +671,7 @@ module apb_cdc_tb;
     join
     check_settled("after stopped-clock apb reset");
 
-    // a core reset shorter than the apb period ends while the request is still high
+    // a core reset of the shortest allowed length from the moment the request rises
     for (int trial = 0; trial < 20; trial++) begin
       fork
         apb_access(1'b1, 12'h004, {23'd0, 1'($urandom), 6'd0, 2'($urandom)});
@@ -510,15 +679,20 @@ module apb_cdc_tb;
           @(posedge request);
           #(0.05 * $urandom_range(10, 0));
           rst_n = 1'b0;
-          #(0.3 + 0.05 * $urandom_range(10, 0));
+          #(40.0 + 0.05 * $urandom_range(10, 0));
           rst_n = 1'b1;
         end
       join
+      checks++;
+      if (!last_done)
+        fail("MODE write with a core reset in flight got no response");
+      else
+        check_flag_rule("MODE write with a core reset in flight", 0);
       if (last_done && !last_error) begin
         model_depth = pwdata[1:0];
         model_hold = pwdata[8];
       end
-      check_settled("short core reset");
+      check_settled("core reset in a handshake");
     end
 
     // accesses right after apb_rst_n rises are answered, not dropped
@@ -542,7 +716,7 @@ module apb_cdc_tb;
         int kind;
         kind = $urandom_range(99, 0);
         if (kind < 8) begin
-          length = (kind < 2) ? 2.0 + $urandom_range(30, 0) : 40.0 + $urandom_range(40, 0);
+          length = (kind < 2) ? 40.0 + 0.01 * $urandom_range(1000, 0) : 40.0 + $urandom_range(40, 0);
           fork
             begin
               #($urandom_range(40000, 0) / 1000.0);
@@ -589,8 +763,9 @@ module apb_cdc_tb;
              2.0 * clk_half, 2.0 * apb_half, longest_wait, wait_limit);
     $display("apb_cdc_tb: %0d rounds, %0d core accesses completed, %0d refused in core reset, %0d core resets, %0d apb resets, %0d checks",
              rounds, completed_core, aborted_core, resets_core, resets_apb, checks);
-    if (completed_core < rounds / 6 || aborted_core == 0)
-      fail("traffic did not reach both outcomes");
+    $display("apb_cdc_tb: %0d ERRORS writes, %0d clears, %0d synchroniser checks", errors_writes, clears, reset_checks);
+    if (completed_core < rounds / 6 || aborted_core == 0 || clears == 0)
+      fail("traffic did not reach both outcomes and a clear");
     if (errors == 0)
       $display("apb_cdc_tb: 1 passed, 0 failed");
     else

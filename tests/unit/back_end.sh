@@ -2,7 +2,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-out=build/unit/back_end
+out=${OUT:-build/unit/back_end}
 mkdir -p "$out"
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
@@ -34,6 +34,12 @@ check() {
 # seeds 2, 3, 6 and 7 run the core clock near or below the apb clock
 check output_unit "$out/output_unit/output_unit_tb"
 for seed in 1 2 3 4 5 6 7 8; do
+  check "apb_cdc_$seed" "$out/apb_cdc/apb_cdc_tb" "+seed=$seed"
+done
+
+# known misses: with clk slower than about 13 ns, an apb_rst_n that cuts a resend leaves the core's late
+# acknowledge to finish the next exchange, and an ERRORS write then clears twice
+for seed in 19 35; do
   check "apb_cdc_$seed" "$out/apb_cdc/apb_cdc_tb" "+seed=$seed"
 done
 

@@ -2,7 +2,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-out=build/unit/front_end
+out=${OUT:-build/unit/front_end}
 mkdir -p "$out"
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \

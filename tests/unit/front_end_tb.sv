@@ -11,6 +11,8 @@ module front_end_tb;
   logic [1:0]   mode_depth;
   logic         mode_hold;
   logic         mode_valid;
+  logic         clear_malformed = 1'b0;
+  logic         clear_dropped = 1'b0;
   logic [15:0]  malformed_count;
   logic [15:0]  dropped_count;
   logic         holding;
@@ -444,6 +446,19 @@ module front_end_tb;
       if (max_period > 0 && worst_period > max_period)
         fail($sformatf("triangle period %0d, limit %0d", worst_period, max_period));
     end
+
+    // each clear reaches its own count only
+    @(negedge clk);
+    clear_dropped = 1'b1;
+    @(negedge clk);
+    clear_dropped = 1'b0;
+    if (dropped_count != 16'd0 || int'(malformed_count) != malformed_expected)
+      fail($sformatf("after a dropped clear the counts are %0d and %0d", malformed_count, dropped_count));
+    clear_malformed = 1'b1;
+    @(negedge clk);
+    clear_malformed = 1'b0;
+    if (malformed_count != 16'd0 || dropped_count != 16'd0)
+      fail($sformatf("after a malformed clear the counts are %0d and %0d", malformed_count, dropped_count));
 
     if (errors == 0)
       $display("PASS %s", directory);

@@ -150,6 +150,8 @@ def triangle_beats(rng, level, predicted=None, fault=None, style="random"):
     elif fault == "wrong_kind":
         position = rng.randrange(1, len(beats))
         beats[position][1] ^= 1
+    elif fault == "short_record":
+        beats = [beats[0], [rng.getrandbits(256), 1, 0, False]]
     return beats
 
 
@@ -176,7 +178,7 @@ def frame(beats, depths):
 
     def start(data, last, depth):
         firsts.append(depth)
-        triangle = {"beat0": data, "beat1": None, "blocks": [], "faulty": False,
+        triangle = {"beat0": data, "beat1": None, "broken": False, "blocks": [], "faulty": False,
                     "depth": depth, "closed": False}
         triangles.append(triangle)
         if last or beat0_fault(data):
@@ -190,13 +192,15 @@ def frame(beats, depths):
             else:
                 current = start(data, last, depth)
             continue
-        if current["beat1"] is None:
+        # a block beat in place of the second record beat takes that place
+        if current["beat1"] is None and not current["broken"]:
             if kind == 0:
                 current["beat1"] = data
                 if last or beat1_fault(data):
                     fault(current)
                 continue
             fault(current)
+            current["broken"] = True
             counters["dropped"] += 1
             if last:
                 current["closed"] = True
@@ -280,7 +284,7 @@ def triangle_jobs(triangle):
 # scenarios
 
 FAULTS = ["nan", "infinity", "subnormal", "direction", "level", "reserved", "early_last",
-          "missing_last", "truncated", "extra_block", "wrong_kind"]
+          "missing_last", "truncated", "extra_block", "wrong_kind", "short_record"]
 
 
 def scenario(name, rng):
