@@ -28,7 +28,12 @@ Testbench
 =========
 
 ``tb/micromesh_bounds_tb.sv`` reads the cases in ``tests/cases``, which
-``tests/gen_cases.py`` writes through the model with fixed seeds. It drives
+``tests/gen_cases.py`` writes through the model with fixed seeds. The bench and
+cases stay as locked, and the runs and cases added since release 1.2 are the
+patch ``tests/bench.patch``, which ``make bench-sources`` applies to copies in
+``build/bench/src`` (marked below). The sign-off command takes at most 12
+runs, so the added cases of release 1.4 run inside ``directed`` and
+``malformed``. It drives
 both streams and an APB master, compares every output beat in order, checks that
 an output beat is held while ``out_ready`` is low, that no transfer takes place
 while the port's domain is in reset, and that ``in_ready``, ``out_valid`` and
@@ -50,7 +55,12 @@ that makes no progress.
        both streams
    * - ``directed``
      - level-3 triangles straight after reset and back to back, levels 0 to 2
-       plain and predicted with padding 0 and 2047, and the arithmetic cases
+       plain and predicted with padding 0 and 2047, and the arithmetic cases;
+       patched: the case ``d_offset``, eight level-0 triangles with heights of
+       1, zero positions, unit directions and a bias of opposite sign a few
+       binades below the scale, against the model, and the first triangle's
+       box on every axis checked as 0x3E509151 to 0x3E509152, the two floats
+       either side of its exact offset
    * - ``latency``
      - 16 triangles of levels 0 to 5 at ``MODE.DEPTH`` 3 to 0, each offered
        back to back once every earlier group has been sent, with ``out_ready``
@@ -64,7 +74,11 @@ that makes no progress.
        level-0 triangles
    * - ``malformed``
      - every fault class of the specification, records sent ahead of their
-       blocks, stray beats; ``ERRORS`` and ``TRIANGLES`` checked
+       blocks, stray beats; ``ERRORS`` and ``TRIANGLES`` checked; patched: the
+       case ``m_after_drop``, a first record beat, a block beat in place of the
+       second, then a level-4 and a level-3 triangle back to back, which must
+       give one malformed beat with level field 0, the two groups as triangles
+       1 and 2, and ``ERRORS`` 0x0001_0001
    * - ``modes``
      - the register map, ``MODE.DEPTH`` changes with triangles in flight,
        ``MODE.HOLD`` with ``STATUS`` polling
@@ -77,7 +91,7 @@ that makes no progress.
      - ``rst_n`` asserted at each of 48 ``clk`` cycles of a ``MODE`` write and
        across a ``STATUS`` read; the write must end with an error or complete,
        and both outcomes must occur
-   * - ``errors``
+   * - ``errors`` (patched)
      - ``ERRORS`` writes of any data with ``MODE`` read back and full level-5
        groups sent after them, clears of no count and of one count, other
        exchanges without a clear, the case ``e_clear`` with clears between
@@ -95,15 +109,24 @@ Unit testbenches
 output and APB logic, each with its own vectors. They are run by hand during
 design work and are not part of continuous integration.
 
-Release 1.3 adds ``tests/unit/errors_clear_tb.sv`` in its bench patch, for the
+``tests/unit/errors_clear_tb.sv`` covers the
 one rule of the ``ERRORS`` clear that the ports cannot show: a count that lands
 at the clearing edge is cleared, and a fault of the beat taken at that edge
 counts after the clear. It drives ``input_unit`` alone with the clear inputs
 lined up against the registered step, checks 12 cases edge by edge, and is run
 with six faulty copies of the unit (clear one cycle late, the landing step
 kept, a saturated count kept, a clear of both counts, an unregistered step, a
-wrapping count), each of which must fail. ``make unit-errors`` runs both in
+wrapping count), each of which must fail. ``make unit-clear`` runs both in
 continuous integration.
+
+``tests/unit/node_arithmetic_vectors.py`` has a directed group of 64 offsets
+with heights of 1 and a bias of opposite sign 1 to 40 binades below the scale,
+the eight pairs of ``d_offset`` among them. ``tests/unit/back_end.sh`` runs the
+APB handshake bench ``apb_cdc_tb.sv`` on ten seeds. Seeds 19 and 35, with
+``clk`` slower than 13 ns, fail: an ``apb_rst_n`` that cuts a resend of
+``MODE`` leaves the core's late acknowledge to finish the next exchange, and an
+``ERRORS`` write then clears twice. At the 909 ps clock the acknowledge settles
+while the APB registers are still in reset.
 
 Sign-off checks
 ===============

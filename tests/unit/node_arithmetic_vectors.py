@@ -218,6 +218,9 @@ def node_box(record, depth, index, hmin, hmax):
             COVERAGE["offset cancels to zero"] += 1
     if record.scale >> 31 and scale != 0:
         COVERAGE["negative scale"] += 1
+    opposite = scale != 0 and bias != 0 and (scale < 0) != (bias < 0)
+    if 1 in (hmin, hmax) and opposite and (record.bias >> 23) & 0xFF < (record.scale >> 23) & 0xFF:
+        COVERAGE["height 1, bias of opposite sign below the scale"] += 1
     for corner in range(3):
         for axis in range(3):
             if corners[corner][axis][0] != corners[corner][axis][1]:
@@ -356,6 +359,40 @@ def cancelling_record(rng, level):
     return record, hmin
 
 
+# scale and bias of opposite signs, the bias one or more binades below the scale
+OFFSET_PAIRS = (
+    (0x3EA4534C, 0xBDF02A8D),
+    (0xC2B34B9A, 0x41DA98CD),
+    (0x3D0C2000, 0xBCF9A8E1),
+    (0xBC86F19B, 0x3C65A241),
+    (0x3A82548F, 0xB939B9C9),
+    (0xC084C63D, 0x3E37E323),
+    (0x3D0F05A8, 0xBC5FBB0A),
+    (0xBCA3C7DE, 0x3BB8E68D),
+)
+
+
+def offset_records(rng, count):
+    """The listed pairs on zero positions and unit directions, then random pairs of the same kind."""
+    one = 0x3C00
+    records = [Record([[0] * 3] * 3, [[one] * 3] * 3, scale, bias, 0) for scale, bias in OFFSET_PAIRS]
+    while len(records) < count:
+        scale = random_float(rng, -30, 30, 0)
+        gap = rng.choice([1, 1, 1, 2, 2, 3, 4, 6, 10, 22, 23, 24, 25, 26, 40])
+        exponent = ((scale >> 23) & 0xFF) - gap
+        if exponent < 1:
+            continue
+        bias = (~scale & 0x80000000) | (exponent << 23) | rng.getrandbits(23)
+        if rng.random() < 0.3:
+            record = Record([[0] * 3] * 3, [[one] * 3] * 3, scale, bias, 0)
+        else:
+            record = random_record(rng, rng.choice([0, 0, 3, 4]), "plain")
+            record.scale = scale
+            record.bias = bias
+        records.append(record)
+    return records
+
+
 # job orders
 
 def level_nodes(level, depth_limit):
@@ -401,7 +438,7 @@ def heights(rng, style):
 STYLES = ["plain", "plain", "close", "wide", "tiny", "huge", "zero_direction", "small_scale"]
 
 
-def build(seed, triangles, interleave):
+def build(seed, triangles, interleave, height_one=()):
     rng = random.Random(seed)
     items = []
     for number in range(triangles):
@@ -421,6 +458,9 @@ def build(seed, triangles, interleave):
                 low = high = cancel_height
             jobs.append((depth, index, low, high))
         items.append((number, record, malformed, jobs))
+    for record in height_one:
+        jobs = [(depth, index, 1, 1) for depth, index in level_nodes(record.level, 3)]
+        items.append((len(items), record, False, jobs))
 
     streams = []
     for number, record, malformed, jobs in items:
@@ -534,7 +574,8 @@ def main():
     args = parser.parse_args()
     self_check()
     directory = Path(args.out)
-    write(directory, "ordered", *build(args.seed, args.triangles, False))
+    height_one = offset_records(random.Random(args.seed + 3000), 64)
+    write(directory, "ordered", *build(args.seed, args.triangles, False, height_one))
     write(directory, "mixed", *build(args.seed + 1000, args.triangles // 2, True))
     rate = []
     rng = random.Random(args.seed + 2000)
