@@ -9,31 +9,30 @@ over as the views below. Every figure here comes from run 12, the release run
 of release 1.1 (layout, views and sign-off from commit ``2d03daf``), unless
 another run is named. Runs are recorded in ``runs/``.
 
-Release 1.3
+Release 1.4
 ===========
 
-Release 1.3 makes ``ERRORS`` (0x010) write-one-to-clear: a write with bit 0 set
-clears the malformed-triangle count and one with bit 16 set clears the
+Release 1.4 mends the offset rounding of nodes with height 1, the framing of a
+record beat that follows a dropped block beat, and the way the registers take
+the resets. It is laid out again from its own sources, with release 1.2's
+outline, pins, pin order and SRAM placement and the same feed points.
+
+``ERRORS`` (0x010) is write-one-to-clear, as in release 1.3: a write with bit
+0 set clears the malformed-triangle count and one with bit 16 set clears the
 dropped-beat count. The write takes the same handshake as a ``MODE`` write and
 completes after the core has applied it, and only a ``MODE`` write changes
 ``MODE``. A driver that needs every fault should read ``ERRORS`` and then clear
 the counts it has read, since faults that arrive between the read and the
 clear are cleared with them. The interface document gives the cycle rules.
 
-The change is an ECO on release 1.2's layout. The pins, the LEF abstract and
-the output pin order are release 1.2's; the views are written again from the
-ECO's database. In the timing models of run 19, whose database run 22
-released, ``apb_pwdata[16]``, which release 1.2 did not read, has setup and
-hold arcs against ``apb_clk``, and the APB input arcs as a group span 30 to
-333 ps of setup and -89 to -3 ps of hold at SS, 15 to 227 ps and -58 to 5 ps at
-TT, and 7 to 172 ps and -38 to 10 ps at FF (74 to 278 ps and -89 to -7 ps at SS
-in release 1.2), since the new bit and the decode of an ``ERRORS`` write now
-reach registers. Every other group of arcs in the table below moves by 5 ps or
-less. The ECO adds three registers to chain 0, which then holds 55 registers,
-and two to the ``clk`` chains, which it rebalances so that each of chains 1
-to 15 holds 948, so a full load takes 948 shift cycles as before. The
-integration figures below are release 1.1's and 1.2's unless a release 1.3 run
-is named.
+The ports still fall at once with their domain's reset, but the registers
+behind them now take the reset at the second edge of their clock and leave it
+at the fourth, and the APB side refuses core-domain accesses from the second
+``apb_clk`` edge after the core's registers enter reset. A core reset shorter
+than the specified 40 ns can therefore go unseen by the APB side, which then
+does not send ``MODE`` again, and the core keeps ``in_ready`` low until the
+next exchange (a ``MODE`` or ``ERRORS`` write, or a status read) brings it.
+Both reset lengths stay as specified.
 
 Views
 =====

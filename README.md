@@ -238,23 +238,21 @@ Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`) and Python 3.
 
 | command | does |
 |---|---|
-| `make test` | the continuous-integration test: model self-test, the lock, design, bench, coverage and mutant checks, the equivalence checks against release 1.0 and their self-test, the mutant proofs, the power-split and stage-key self-tests, the flow through global placement, the floorplan check and `signoff run --early` on the globally placed database, and for release 1.3 the patched model's self-test, the design, bench, coverage and mutant checks of the ECO configuration and the clear unit bench |
-| `make signoff` | every stage from a clean checkout to GDS, the hand-off views, `signoff run` and the project's own checks for release 1.2, and then the same for the ECO of release 1.3 (`RECORD=1` writes `runs/signoff.csv` for both) |
-| `make eco-sources` | copies of `rtl/`, `tb/`, `model/` and the cases in `build/eco/src`, with `eco/rtl.patch`, `eco/model.patch` and `eco/bench.patch` applied |
-| `make check-model-errors`, `make bench-errors`, `make unit-errors` | the patched model's self-test; `signoff run` of the ECO configuration on the patched RTL and bench (design, bench, coverage, mutants); the clear-timing unit bench and its six faulty copies |
-| `make errors-synth`, `errors-patch`, `errors-route`, `errors-timing`, `errors` | the ECO's stages into the `errors` variant: the patched RTL through the release's synthesis script, the functional patch against release 1.2's routed netlist, the edit placed into filler and routed, extraction and judging per corner and mode with hold repair, and the final report and GDS |
-| `make signoff-errors`, `make own-checks-errors` | the ECO's views (`build/views_errors`), `signoff run` of its configuration and its own checks (four-state reset, throughput, scan shift, SLVT share, M8 and M9 shapes, utilisation of the L) |
-| `make hold-count` | hold buffers in release 1.2's final database by the step that inserted them, against the flow logs (`make hold-count-selftest` plants wrong counts) |
+| `make test` | the continuous-integration test: model self-test, the lock, design, bench, coverage and mutant checks, the clear unit bench, the equivalence checks against release 1.0 and their self-test, the mutant proofs, the power-split and stage-key self-tests, the flow through global placement, the floorplan check, `signoff run --early` on the globally placed database, and the reset-path check on the synthesised netlist with its self-test |
+| `make signoff` | every stage from a clean checkout to GDS, the hand-off views, `signoff run` and the project's own checks (`RECORD=1` writes `runs/signoff.csv`) |
+| `make bench-sources` | copies of `tb/`, `model/`, the cases and their generator in `build/bench/src`, with `tests/bench.patch` applied; the sign-off bench runs there |
+| `make unit-clear` | the clear-timing unit bench of `ERRORS` and its six faulty copies |
+| `make reset-paths-synth`, `make reset-paths` | every asynchronously set or cleared flip-flop must reach only synchroniser stages and output ports, on the synthesised or the final netlist; the self-test takes the retiming stages out and must fail |
+| `make hold-count` | hold buffers in the final database by the step that inserted them, against the flow logs (`make hold-count-selftest` plants wrong counts) |
 | `make check-model` | the reference model's self-test |
 | `make bench` | `signoff run ... --only lock,design,bench,coverage,mutants` |
-| `make equiv`, `make equiv-selftest` | each unit changed after release 1.0 against its 1.0 copy in `tests/equiv/release`, and the same checks fed a wrong edit, which must fail |
-| `make equiv-input-proof` | a bounded proof of the input unit against 1.0 (about 26 minutes) |
+| `make equiv`, `make equiv-selftest` | each unit rewritten after release 1.0 without a change of function against its 1.0 copy in `tests/equiv/release`, and the same checks fed a wrong edit, which must fail |
 | `make mutant-proofs` | equivalence proofs of two mutants that the bench cannot catch (`tests/proofs`) |
 | `make mutant-proofs-selftest` | the same proofs fed a mutant that is not equivalent and a proof cut short, which must both fail |
 | `make synth`, `floorplan`, `global-place`, `place`, `cts`, `grt`, `route`, `finish` | the flow stages, into `build/flow`, each run again only when the content of its inputs changes |
 | `make eco` | setup repair on the routed database, then hold repair judged one corner and mode at a time, into the `eco` variant |
 | `make views` | GDS, LEF, netlists, SPEF, SDC and Liberty at SS, TT and FF in func and shift, and the output pin order, in `build/views`, then their checks (`make views-selftest` plants faults); each view reruns only when the content of its inputs changes |
-| `make own-checks` | four-state reset check, throughput, root latency, scan shift, SLVT share, M8 and M9 shapes, utilisation of the L |
+| `make own-checks` | reset paths, four-state reset check, throughput, root latency, scan shift, SLVT share, M8 and M9 shapes, utilisation of the L |
 | `make own-checks-selftest` | the same scripts fed with faults that each must catch |
 | `make power-split`, `make power-split-selftest` | the sign-off power at SS by class, unit, clock gate and hold buffer, as list-tables and JSON in `build/power_split` (about 4 minutes), and the same split fed faults that it must catch |
 | `make power-estimate ESTIMATE_STAGE=4_cts` | the same split on `4_cts.odb` or `3_place.odb` with placement parasitics and the workload's activity on that netlist (about 8 minutes) |
@@ -274,10 +272,10 @@ committed. Every result rebuilds from the committed files.
 |---|---|
 | `doc/` | the specification, interface, arithmetic, microarchitecture, floorplan, verification, design review and integration notes |
 | `rtl/` | SystemVerilog, one module per file; `rtl/models/` the SRAM models |
-| `tb/`, `tests/` | the top-level testbench, its generated cases and their generator, unit testbenches, the equivalence checks against release 1.0 and the benches of the own checks |
+| `tb/`, `tests/` | the top-level testbench, its generated cases and their generator, the release's bench patch, unit testbenches, the equivalence checks against release 1.0 and the benches of the own checks |
 | `model/` | the Python reference model and its self-test |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/`, `scripts/` | the flow configuration, hooks, floorplan generator, platform set-up, views and checks |
-| `signoff/` | the sign-off configurations of release 1.2 and of the ECO, the locked limits and the pending list |
-| `eco/` | release 1.3's patches of the RTL, the model and the bench (with the `errors` run, the `e_clear` case and the clear unit bench), its design file and its make stages |
+| `signoff/` | the sign-off configuration, the locked limits and the pending list; `micromesh_bounds_errors.toml` is release 1.3's ECO configuration, which runs at commit `5314565` |
+| `eco/` | release 1.3's ECO: patches of the RTL, the model and the bench, its design file and its make stages, which run at commit `5314565` and are not part of the build |
 | `runs/` | the table of runs, a record of each run that decided something and `signoff.csv` |
