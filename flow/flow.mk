@@ -21,7 +21,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: floorplan-selftest platform synth floorplan place global-place place-timing floorplan-check floorplan-check-selftest cts grt route finish eco clean-flow
+.PHONY: floorplan-selftest platform synth floorplan place global-place place-timing floorplan-check floorplan-check-selftest cts grt route finish clock-fix eco clean-flow
 
 platform:
 	$(PYTHON) scripts/make_platform.py --output $(FLOW_PLATFORM)
@@ -29,7 +29,7 @@ platform:
 # stages
 # a stage is skipped while its key, over the content of its inputs, its command line and the key of the
 # stage before, matches the one in build/flow/keys, which is written only after the stage's results
-STAGES := synth floorplan global-place place cts grt route finish eco
+STAGES := synth floorplan global-place place cts grt route finish clock-fix eco
 STAGE = @$(PYTHON) flow/stage.py $@ --keys $(FLOW_WORK)/keys --order "$(STAGES)" \
 	--inputs "$($@_inputs)" --results "$($@_results)" --command '$(subst ','\'',$($@_command))'
 
@@ -96,6 +96,30 @@ finish_command = $(ORFS) clean_finish && $(ORFS) do-finish do-gds
 finish: route
 	$(STAGE) --probe "klayout -v"
 
+# clock cells that run 24's sign-off found short, resized and routed again on the filled database, written
+# as the clock variant; each route attempt runs in a process of its own, and exit 3 lists a stuck net
+CLOCK_RESULTS := $(FLOW_WORK)/results/asap7/micromesh_bounds/clock
+CLOCK_LOGS := $(FLOW_WORK)/logs/asap7/micromesh_bounds/clock
+CLOCK_ORFS = $(ORFS) FLOW_VARIANT=clock ASAP7_USE_VT="LVT SLVT RVT"
+clock-fix_inputs = flow/clock_fix.py
+clock-fix_results = $(addprefix $(CLOCK_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.sdc 6_final.odb 6_final.v 6_final.spef) \
+	$(CLOCK_LOGS)/6_report.log
+clock-fix_command = mkdir -p $(CLOCK_RESULTS) $(CLOCK_LOGS) && $(CLOCK_ORFS) clean_finish && rm -f $(CLOCK_LOGS)/stuck.txt \
+	&& for attempt in 1 2 3 4 5 6; do \
+		$(OPENROAD) -python -exit flow/clock_fix.py --odb $(FLOW_RESULTS)/6_final.odb --platform $(FLOW_PLATFORM) \
+			--output $(CLOCK_RESULTS)/6_1_fill.odb --drc $(CLOCK_LOGS)/drc.rpt --stuck $(CLOCK_LOGS)/stuck.txt \
+			--threads $(FLOW_CORES) > $(CLOCK_LOGS)/6_0_clock_$$attempt.log 2>&1; \
+		status=$$?; grep -h "^clock_fix: .*\( to \| at \|stopped\|listed\|taken off\|violations\|fill:\)" \
+			$(CLOCK_LOGS)/6_0_clock_$$attempt.log; \
+		test $$status = 3 || break; \
+	done; test $$status = 0 \
+	&& cp $(FLOW_RESULTS)/6_1_fill.sdc $(CLOCK_RESULTS)/6_1_fill.sdc && cp $(FLOW_RESULTS)/5_route.sdc $(CLOCK_RESULTS)/5_route.sdc \
+	&& $(CLOCK_ORFS) do-6_final.sdc do-6_report \
+	&& test -s $(CLOCK_RESULTS)/6_final.spef
+
+clock-fix: finish
+	$(STAGE)
+
 # ECO on the routed database, written as the eco variant
 # the variant adds the SLVT and RVT libraries, whose cells replace LVT ones in place
 ECO_RESULTS := $(FLOW_WORK)/results/asap7/micromesh_bounds/eco
@@ -112,9 +136,9 @@ ECO_ORFS = $(ORFS) FLOW_VARIANT=eco ASAP7_USE_VT="LVT SLVT RVT"
 # threads each, and the last round only judges
 ECO_HOLD_ROUNDS ?= 3
 ECO_HOLD_DIR := $(FLOW_WORK)/reports/asap7/micromesh_bounds/eco/hold
-ECO_SPEF_SS ?= $(FLOW_RESULTS)/6_final.spef
-ECO_SPEF_TT ?= $(FLOW_RESULTS)/6_final.spef
-ECO_SPEF_FF ?= $(FLOW_RESULTS)/6_final.spef
+ECO_SPEF_SS ?= $(CLOCK_RESULTS)/6_final.spef
+ECO_SPEF_TT ?= $(CLOCK_RESULTS)/6_final.spef
+ECO_SPEF_FF ?= $(CLOCK_RESULTS)/6_final.spef
 eco_hold = mkdir -p $(ECO_HOLD_DIR)/$$round && ECO_CORNER=$(1) ECO_MODE=$(2) ECO_SDC=$(CURDIR)/constraints/$(2).sdc \
 	ECO_SPEF=$(ECO_SPEF_$(1)) ECO_ODB=$(ECO_RESULTS)/6_1_fill.odb ECO_PLATFORM=$(FLOW_PLATFORM) ECO_LIBERTY=$(ECO_HOLD_DIR)/liberty \
 	ECO_HOLD_DIR=$(ECO_HOLD_DIR)/$$round ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_SETUP_GUARD=$(ECO_HOLD_SETUP_GUARD) ECO_HOLD_REPAIR=$(or $(3),0) \
@@ -125,8 +149,8 @@ eco_results = $(addprefix $(ECO_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.sdc 
 	6_final.gds) $(ECO_LOGS)/6_report.log
 # ORFS pipes the run through tee, so its exit status is lost and the database is the proof
 eco_command = mkdir -p $(ECO_RESULTS) && $(ECO_ORFS) clean_finish \
-	&& cp $(FLOW_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc \
-	&& $(ECO_ORFS) ECO_SOURCE=$(FLOW_RESULTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+	&& cp $(CLOCK_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route.sdc \
+	&& $(ECO_ORFS) ECO_SOURCE=$(CLOCK_RESULTS) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
 		ECO_SLEW_LIMIT=$(ECO_SLEW_LIMIT) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run \
 	&& test -s $(ECO_RESULTS)/6_1_fill.odb \
 	&& rm -rf $(ECO_HOLD_DIR) \
@@ -141,7 +165,7 @@ eco_command = mkdir -p $(ECO_RESULTS) && $(ECO_ORFS) clean_finish \
 	done \
 	&& $(ECO_ORFS) do-6_final.sdc do-6_report do-gds
 
-eco: finish
+eco: clock-fix
 	$(STAGE)
 
 place-timing: place
