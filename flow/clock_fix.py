@@ -66,12 +66,11 @@ tcl("set_routing_layers -clock M4-M7")
 tcl("set_routing_layers -signal M2-M7")
 tcl("global_route -start_incremental")
 
-# the fill comes off for the edit and the route, and goes back where nothing now stands
+# the fill comes off for the edit and the route
 filled = []
 for inst in list(block.getInsts()):
     if is_filler(inst):
-        filled.append((inst.getName(), inst.getMaster().getName(), inst.getLocation(), inst.getOrient(),
-                       inst.getPlacementStatus()))
+        filled.append(inst.getName())
         odb.dbInst_destroy(inst)
 say("%d filler and decap cells taken off" % len(filled))
 
@@ -114,11 +113,13 @@ for name in sorted(touched):
 say("%d nets to route" % len(touched))
 # the router can stop on a pin without an access point on a net that was not touched (DRT-1231); that net's
 # wires come off too, in a new process, as release 1.3's ECO does
+# the list is kept while the stage's input stays the same, and a listed net that this database lacks is skipped
 stuck_nets = open(arguments.stuck).read().split() if os.path.exists(arguments.stuck) else []
 for name in stuck_nets:
     found = block.findNet(name)
     if found is None or found.getWire() is None:
-        fail("no wire to take off on " + name)
+        say("no wire on %s, listed by an earlier attempt" % name)
+        continue
     odb.dbWire_destroy(found.getWire())
     say("wires of %s taken off, as an earlier attempt stopped on it" % name)
 tcl("global_route -end_incremental")
@@ -146,26 +147,13 @@ say("router violations: %d" % violations)
 if violations:
     fail("%d routing violations, in %s" % (violations, arguments.drc))
 
-# fill back where no changed cell now stands, then the flow's filler placement in the gaps
-boxes = [inst.getBBox() for inst in changed]
-returned = 0
-for name, master_name, (x, y), orient, status in filled:
-    master = database.findMaster(master_name)
-    box = odb.Rect(x, y, x + master.getWidth(), y + master.getHeight())
-    if any(box.xMin() < other.xMax() and other.xMin() < box.xMax() and box.yMin() < other.yMax() and
-           other.yMin() < box.yMax() for other in boxes):
-        continue
-    inst = odb.dbInst_create(block, master, name)
-    inst.setOrient(orient)
-    inst.setLocation(x, y)
-    inst.setPlacementStatus(status)
-    returned += 1
+# fill: the flow's filler placement fills every gap again, since the placer's grid still holds the rows as
+# the legalisation left them, without the fill that was taken off
 fillers = " ".join(name + "_ASAP7_75t_" + vt for vt in ("L", "R", "SL") for name in
                    ("FILLERxp5", "FILLER", "DECAPx1", "DECAPx2", "DECAPx4", "DECAPx6", "DECAPx10"))
-before = sum(1 for inst in block.getInsts() if is_filler(inst))
 tcl("filler_placement {%s}" % fillers)
-added = sum(1 for inst in block.getInsts() if is_filler(inst)) - before
+added = sum(1 for inst in block.getInsts() if is_filler(inst))
 tcl("global_connect")
 tcl("check_placement")
-say("fill: %d of %d cells back as before, %d new in the gaps" % (returned, len(filled), added))
+say("fill: %d cells, %d before the edit" % (added, len(filled)))
 design.writeDb(arguments.output)

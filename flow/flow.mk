@@ -97,14 +97,15 @@ finish: route
 	$(STAGE) --probe "klayout -v"
 
 # clock cells that run 24's sign-off found short, resized and routed again on the filled database, written
-# as the clock variant; each route attempt runs in a process of its own, and exit 3 lists a stuck net
+# as the clock variant; each route attempt runs in a process of its own, and exit 3 lists a stuck net, which
+# later attempts and later runs on the same build take off before their route
 CLOCK_RESULTS := $(FLOW_WORK)/results/asap7/micromesh_bounds/clock
 CLOCK_LOGS := $(FLOW_WORK)/logs/asap7/micromesh_bounds/clock
 CLOCK_ORFS = $(ORFS) FLOW_VARIANT=clock ASAP7_USE_VT="LVT SLVT RVT"
 clock-fix_inputs = flow/clock_fix.py
 clock-fix_results = $(addprefix $(CLOCK_RESULTS)/,6_1_fill.odb 6_1_fill.sdc 6_final.sdc 6_final.odb 6_final.v 6_final.spef) \
 	$(CLOCK_LOGS)/6_report.log
-clock-fix_command = mkdir -p $(CLOCK_RESULTS) $(CLOCK_LOGS) && $(CLOCK_ORFS) clean_finish && rm -f $(CLOCK_LOGS)/stuck.txt \
+clock-fix_command = mkdir -p $(CLOCK_RESULTS) $(CLOCK_LOGS) && $(CLOCK_ORFS) clean_finish \
 	&& for attempt in 1 2 3 4 5 6; do \
 		$(OPENROAD) -python -exit flow/clock_fix.py --odb $(FLOW_RESULTS)/6_final.odb --platform $(FLOW_PLATFORM) \
 			--output $(CLOCK_RESULTS)/6_1_fill.odb --drc $(CLOCK_LOGS)/drc.rpt --stuck $(CLOCK_LOGS)/stuck.txt \
