@@ -1,0 +1,205 @@
+================================================
+Run 24: release 1.4 from a clean clone
+================================================
+
+Run 24 builds release 1.4 from its own sources. A clean clone of commit
+``b15d533``, with the lock beside it and an empty ``build/``, ran
+``make signoff RECORD=1 FLOW_CORES=8``. The clone was brought forward without
+a change to any stage before the one that had stopped: to ``d02cbb4`` after the
+floorplan stop below, and to ``42de02b`` and ``8dff4b9`` for the clocks failure
+below, when ``make eco`` and ``make views`` skipped every stage up to
+``finish`` on its content key.
+
+.. image:: img/route_run24.png
+
+Floorplan band
+==============
+
+The floorplan step stopped on its own check::
+
+   floorplan: the netlist fills 50.0% of the fixed L, outside 50 to 54% (this netlist would derive W 320.544 um, H 200.340 um)
+
+The netlist holds 14,920 um2 of cells, 49.96 % of the frozen L with the
+macros. Release 1.2's RTL, synthesised on the same machine at the start of this
+session, gave 58 um2 more. The release's own changes add area, but Yosys and
+ABC mapped unchanged modules differently in the new netlist:
+
+.. list-table:: synthesis area by module (um2)
+   :header-rows: 1
+
+   * - module
+     - release 1.2 RTL
+     - release 1.4 RTL
+   * - ``rounding_adder`` (all instances)
+     - 2,391.2
+     - 2,333.7
+   * - ``direction_sum``
+     - 1,199.5
+     - 1,161.2
+   * - ``corner_generator``
+     - 2,263.5
+     - 2,287.8
+   * - ``input_unit``
+     - 437.3
+     - 441.8
+   * - ``offset_multiply_add``
+     - 205.4
+     - 209.7
+   * - total
+     - 27,098.0
+     - 27,040.3
+
+The outline is frozen, and a smaller netlist only leaves room, so the band's
+lower edge moved to 49 % (``d02cbb4``). ``flow/floorplan_selftest.py`` still
+fails a netlist a fifth larger (55.42 %) and a tenth smaller (47.23 %).
+
+Fanout bound
+============
+
+The resize step ran with ``set_max_fanout 32`` (``flow/resize_prepare.tcl``)::
+
+   [INFO RSZ-0035] Found 756 fanout violations.
+   [INFO RSZ-0038] Inserted 1236 buffers in 756 nets.
+   Instance count before 122531, after 123767
+
+No net kept more than 32 loads, and the ECO stage, which gives the driver of
+any net of 16 or more loads over 288 ps its SLVT twin, swapped none
+(``eco: 0 drivers swapped to SLVT for slew``). The sign-off slew limit passed
+at every corner (electrical 13 of 13).
+
+Layout
+======
+
+The clock-tree stage's setup repair went from -304.9 ps over 1,026 endpoints
+to +10.0 ps, and its hold repair inserted 1,031 buffers. Global routing ended
+with no overflow (952,085 um of guides), and detailed routing with no
+violation (49,064 after the first iteration, 8,879 after the second).
+
+Clocks
+======
+
+The first sign-off of this build failed one check::
+
+   FAIL  clocks       13 of 16 items passed, 2154 s
+           fail port_skew/func/SS/clk: 0.050498 ns (at most 0.04545), output_side/read_bank$_DFFE_PP_/CLK at 0.3969, mean 0.3464; 1 of 566 port registers over
+           fail slew/func/TT: 104.56 ps (at most 60), front/scheduler/job_sequence[7]$_DFF_P_/CLK; 12 of 14290 pins over
+   SIGNOFF FAIL micromesh_bounds (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The twelve pins hang on four leaf clock gates of the scheduler, ICGx2 cells
+that the flow gives a gate of eight registers or fewer. Their registers lie up
+to 85 um apart (``front/scheduler/_09680_`` at x = 144.6 um drives registers
+from x = 102.1 to 186.7 um), each within 40 um of the gate, so the far-sink
+rule did not buffer them. The port register ``output_side/read_bank`` is one
+of those far sinks, and its BUFx12 put it 50.5 ps after the mean arrival.
+
+Timed on the run's extracted routes with the cells replaced in OpenSTA:
+
+.. list-table:: worst pin of each change (ps)
+   :header-rows: 1
+
+   * - change
+     - clock slew at TT
+     - ``read_bank`` arrival at SS
+   * - as routed
+     - 104.6
+     - 423.7
+   * - SLVT ICGx2, SLVT BUFx12
+     - 94.3
+     - 418.6
+   * - SLVT ICGx4
+     - 54.9
+     -
+   * - SLVT ICGx5, SLVT BUFx6f
+     - 48.5
+     - 410.3
+   * - SLVT ICGx8DC
+     - 36.3
+     -
+
+The ``clock-fix`` stage (``42de02b``) gives the four gates SLVT ICGx5 and the
+far-sink buffer an SLVT BUFx6f on the finished database, legalises those five
+cells alone, and routes their 13 nets again. The cells kept their places. The
+router stopped twice on a pin without an access point, on nets that the edit
+did not touch, as in release 1.3's ECO::
+
+   [ERROR DRT-1231] Pin front/records/entry_level\[5\]$_SDFFCE_PN0P_/SE does not have access point
+   clock_fix: net17944 listed for the next attempt
+
+and the third attempt, with both such nets taken off as well, ended with no
+violation (247, 83, 87, 3 and 0 after its iterations). That run then failed on
+its own placement check (175,556 overlaps), since the fill that it returned and
+the filler placement's fill lay on each other; the filler placement now fills
+every gap alone (``8dff4b9``), and the stage ran again. «second clock-fix»
+
+Tests of the three mends
+========================
+
+Each new test was run on release 1.3's RTL (commit ``a5533a4`` with
+``eco/rtl.patch``) and on release 1.4's, with the bench of ``tests/bench.patch``
+(``signoff run ... --only design,bench``)::
+
+   release 1.3:  fail run/test=directed: BENCH FAIL: directed: d_offset: output beat 0 differs (cycle 6238), after: expected ... min 3e509151 3e509151 3e509151 max 3e509152 3e509152 3e509152
+                 fail run/test=malformed: BENCH FAIL: malformed: m_after_drop: output beat 0 differs (cycle 6457), after: expected last 1 triangle 0 level 0 depth 0 index 0 malformed 1
+   release 1.4:  PASS  bench        16 of 16 items passed
+
+On release 1.3's RTL the offset case gave 0x3E509150 to 0x3E509151, and with
+the model comparison made non-fatal in a scratch copy the framing case lost
+triangle B and read ``ERRORS`` 0x0009_0002. The unit vectors of
+``tests/unit/node_arithmetic_vectors.py`` fail 28 of 9,784 boxes there and
+none on release 1.4.
+
+The reset structure has no simulation that shows it, so ``scripts/reset_paths.py``
+checks it in the netlist: every flip-flop that is set or cleared asynchronously
+may reach only synchroniser stages and output ports.
+
+.. list-table:: ``scripts/reset_paths.py``
+   :header-rows: 1
+
+   * - netlist
+     - verdict
+   * - release 1.2, synthesised on this machine (the reset structure of 1.2 and 1.3)
+     - FAIL: the core reset reaches 800 register pins, the APB reset 48, the APB side's core-reset flag 51
+   * - release 1.3's RTL, generic Yosys synthesis
+     - FAIL: 3,714, 50 and 55
+   * - release 1.4, ``1_2_yosys.v`` of this run
+     - PASS; the self-test, which takes the retiming stages out, fails with 750 and 47
+   * - release 1.4, final netlist
+     - «final reset paths»
+
+The sign-off crossings check passed with the new entries (9 of 9), the core
+registers' reset entering the APB domain as a synchroniser::
+
+   func	core_reset_sync.fourth_stage	clk	core_seen_sync.first_stage	apb_clk	synchroniser/core_reset_sync.fourth_stage
+
+The first sign-off's mutation check left a third survivor, the inverted
+``reset_n`` in ``test_mode ? reset_n : fourth_n``, since the bench held
+``test_mode`` at 0. The ``resets`` run now ends with ``test_mode`` high, and
+``make bench`` then listed only the two survivors that ``make mutant-proofs``
+proves.
+
+Run 25
+======
+
+Run 25 was a second clean clone (``5cfeda9``, whose flow inputs are run 24's)
+with ``make signoff RECORD=1 FLOW_CORES=8``. It matched run 24 byte for byte up
+to the clock tree, and its global-routing database differs, as run 20 found for
+release 1.2:
+
+.. list-table:: database checksums (first 12 hex digits of MD5)
+   :header-rows: 1
+
+   * - database
+     - run 24
+     - run 25
+   * - ``3_place.odb``
+     - b2c645d4fb28
+     - b2c645d4fb28
+   * - ``4_cts.odb``
+     - be11724d9655
+     - be11724d9655
+   * - ``5_1_grt.odb``
+     - 5a6e0ca648b9
+     - cd903e0675e4
+
+It was stopped in detailed routing to give the clock-fix stage the machine, so
+no second rebuild of release 1.4 has been routed or signed off.
