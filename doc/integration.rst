@@ -5,9 +5,9 @@ Integration notes
 The builder places twelve instances of ``micromesh_bounds``, one in each
 graphics processing cluster, each with the box compressor in its notch. The
 block is hardened flat on the seven-layer ASAP7 stack (M1 to M7) and handed
-over as the views below. Every figure here comes from run 12, the release run
-of release 1.1 (layout, views and sign-off from commit ``2d03daf``), unless
-another run is named. Runs are recorded in ``runs/``.
+over as the views below. Every figure here comes from run 24, the release run
+of release 1.4 (layout, views and sign-off from a clean clone), unless another
+run is named. Runs are recorded in ``runs/``.
 
 Release 1.4
 ===========
@@ -215,7 +215,7 @@ func have no arcs. Only ``out_ready`` reaches SRAM pins (the chip enables of
 the output-side SRAMs), so its arcs may rest on the SRAMs' typical-only timing
 at every corner and are estimates. No SRAM output reaches a port.
 
-The ranges below are read from the func models of run 12 by
+The ranges below are read from the func models of run 24 by
 ``scripts/model_ranges.py``, in ps, over every pin of a group and both edges.
 Setup and hold are against the clock port, and clock-to-output is taken at
 the smallest load of each table.
@@ -279,21 +279,24 @@ buffer at the pin.
      - shift cycles at 100 MHz
    * - 0
      - ``apb_clk``
-     - 52
-     - 52
-   * - 1, 8
+     - 56
+     - 56
+   * - 5, 10, 15
      - ``clk``
-     - 947
-     - 947
-   * - 2 to 7, 9 to 15
+     - 949
+     - 949
+   * - 1 to 4, 6 to 9, 11 to 14
      - ``clk``
      - 948
      - 948
 
-A full load therefore takes 948 shift cycles (9.48 us at 100 MHz). The chains
+A full load therefore takes 949 shift cycles (9.49 us at 100 MHz). The chains
 are stitched by location after detailed placement and ordered by clock leaf
 after the clock tree, and no chain ends on the first stage of a synchroniser.
-The chain lengths are those of run 12.
+The chain lengths are those of run 24. The second stage of ``core_seen_sync``,
+the APB side's copy of the core reset, is a scan flip-flop of chain 0, while
+the first stage of each synchroniser and the four stages of each reset
+synchroniser are left out of the chains.
 The scan flip-flops (SDFHx1) have only an inverting output, so the data
 inverts at every stage, and the order and polarity of each chain are read
 from the netlist.
@@ -301,7 +304,8 @@ from the netlist.
 Release 1.2 clocks 5,070 registers through clock gates at the leaves of the
 tree (ICGx2 and ICGx4, instance names ending in ``_leaf_N`` or in the number
 that synthesis gave the gate), beside the three gates of the RTL
-(``decode_gate``, ``arithmetic_gate``, ``output_gate``). Every gate has its SE
+(``decode_gate``, ``arithmetic_gate``, ``output_gate``). In release 1.4 four
+of the scheduler's leaf gates are SLVT ICGx5 (the clock-fix stage). Every gate has its SE
 pin on ``scan_en`` and none on ``test_mode``:
 
 - shift (``scan_en`` = 1): every gate is open, and every register shifts at

@@ -234,6 +234,14 @@ each one faults that it must catch.
    * - script
      - checks
      - self-test faults
+   * - ``scripts/reset_paths.py``
+     - every flip-flop set or cleared asynchronously (the first two stages of
+       each reset synchroniser) reaches only synchroniser stages and output
+       ports, through any logic, in the synthesised netlist (continuous
+       integration) and the final one, so that every register reads a reset
+       at clock edges
+     - each pair of retiming stages taken out, so that the raw flags reach the
+       registers
    * - ``scripts/xcheck.py``
      - four-state Icarus simulation of the RTL as Yosys elaborates it (Icarus 13
        does not accept unpacked array parameters), with unknown inputs, both
@@ -293,10 +301,10 @@ failure.
      - checks
      - self-test faults
    * - ``flow/floorplan.py``
-     - the netlist fills the fixed L at 50% to 54%; every SRAM signal pin is
+     - the netlist fills the fixed L at 49% to 54%; every SRAM signal pin is
        on the M4 tracks and at least 72 nm from every other macro
-     - a netlist 10% larger, the record queues abutted, a table SRAM moved
-       half a track
+     - (``flow/floorplan_selftest.py``) a netlist a fifth larger and a tenth
+       smaller, the record queues abutted, a table SRAM moved half a track
    * - ``scripts/check_floorplan.py``
      - the globally placed design against the floorplan and scan targets
        (continuous integration) and the placed design (full flow)

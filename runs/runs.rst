@@ -197,3 +197,19 @@ Runs
      - 0
      - 0 router markers, 0 beyond stock rules
      - 16,568 final
+   * - 24 release 1.4 from a clean clone
+     - sign-off of release 1.4: first FAIL on clocks, then «R24»
+     - «WNS24»
+     - 0
+     - «HOLD24»
+     - 0
+     - 0 router markers, 0 beyond stock rules
+     - «AREA24»
+   * - 25 second clean build of release 1.4
+     - detailed routing, stopped (databases equal to run 24's up to the clock tree)
+     -
+     -
+     -
+     - 0
+     - not run
+     - as run 24 up to the clock tree
