@@ -228,33 +228,33 @@ the smallest load of each table.
      - TT
      - FF
    * - ``in_*`` setup / hold to ``clk``
-     - -201 to -170 / 206 to 232
-     - -158 to -140 / 161 to 183
-     - -134 to -119 / 135 to 156
+     - -203 to -44 / 87 to 229
+     - -160 to -62 / 91 to 179
+     - -134 to -69 / 95 to 153
    * - ``out_ready`` setup / hold to ``clk``
-     - 121 to 131 / 196 to 203
-     - 78 to 82 / 151 to 161
-     - 58 to 72 / 133 to 138
+     - 132 to 134 / 209 to 216
+     - 89 to 100 / 166 to 170
+     - 67 to 83 / 142 to 144
    * - APB inputs setup / hold to ``apb_clk``
-     - 45 to 203 / -79 to -2
-     - 28 to 136 / -51 to 1
-     - 19 to 99 / -33 to 6
+     - 30 to 272 / -78 to -8
+     - 18 to 181 / -50 to -3
+     - 12 to 133 / -32 to 3
    * - ``scan_in[1:15]`` setup / hold to ``clk``
-     - -220 to -144 / 171 to 267
-     - -168 to -114 / 133 to 198
-     - -138 to -91 / 110 to 163
+     - -208 to -112 / 155 to 258
+     - -159 to -99 / 130 to 188
+     - -134 to -73 / 104 to 155
    * - ``clk`` to ``out_valid``, ``out_data``, ``out_last``
-     - 440 to 652
-     - 324 to 484
-     - 258 to 391
+     - 457 to 667
+     - 338 to 484
+     - 269 to 385
    * - ``clk`` to ``in_ready``
-     - 604 to 613
-     - 441 to 453
-     - 349 to 361
+     - 602 to 609
+     - 444 to 454
+     - 354 to 364
    * - ``apb_clk`` to APB outputs
-     - 167 to 222
-     - 121 to 159
-     - 93 to 123
+     - 159 to 217
+     - 115 to 153
+     - 88 to 117
 
 The negative setup and large hold on the stream inputs come from the clock
 tree inside the block: data is captured about 345 ps (SS) after the clock
@@ -340,7 +340,7 @@ IR-drop figure, so the supply connections must land on each of them.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run 15, SS, workload)
+   * - figure (run 26, SS, workload)
      - one instance
      - twelve instances
    * - total power
@@ -350,15 +350,15 @@ IR-drop figure, so the supply connections must land on each of them.
      - 17.6 mW
      - 212 mW
    * - of which leakage
-     - 1.3 mW
+     - 1.4 mW
      - 16 mW
    * - static drop from ideal feed points, VDD / VSS
-     - 2.15% / 2.04% (13.6 mV / 12.9 mV)
+     - 2.19% / 2.00% (13.8 mV / 12.6 mV)
      -
 
 The limit of 3% of 0.63 V is shared between the levels, since their drops
-add. The block uses 2.15% of it with ideal sources at its feed points, so the
-chip's grid and bumps may drop at most 0.85% (5.4 mV) at each feed point.
+add. The block uses 2.19% of it with ideal sources at its feed points, so the
+chip's grid and bumps may drop at most 0.81% (5.1 mV) at each feed point.
 In run 12 the worst points lay in the middle of the L (x = 150 to 180 um, y = 84 to
 93 um), at the arithmetic clock's buffers under the densest logic.
 

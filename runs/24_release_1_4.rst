@@ -129,7 +129,117 @@ and the third attempt, with both such nets taken off as well, ended with no
 violation (247, 83, 87, 3 and 0 after its iterations). That run then failed on
 its own placement check (175,556 overlaps), since the fill that it returned and
 the filler placement's fill lay on each other; the filler placement now fills
-every gap alone (``8dff4b9``), and the stage ran again. «second clock-fix»
+every gap alone (``8dff4b9``), and the stage ran again. With both nets listed
+from the start it routed in one attempt with no violation, and placed 175,569
+fill cells where 175,562 had been. The ECO stage then swapped 32 cells to SLVT
+for setup (2 endpoints under its 5 ps margin), none for slew, and found no
+input under its 10 ps hold margin in any corner and mode.
+
+Release run (run 26)
+====================
+
+Run 26 is ``signoff run signoff/micromesh_bounds.toml --release`` at
+``8dff4b9`` on run 24's build after the clock-fix and ECO stages, with the
+views written beside it (``views: pass``)::
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  size         2 of 2 items passed, 52 s
+   PASS  placement    4 of 4 items passed, 70 s
+   PASS  structure    7 of 7 items passed, 72 s
+   PASS  design       14 of 14 items passed, 89 s
+   PASS  bench        16 of 16 items passed, 132 s
+   PASS  crossings    9 of 9 items passed, 180 s
+   PASS  equiv        6 of 6 items passed, 221 s
+   PASS  coverage     3 of 3 items passed, 244 s
+   PASS  grid         7 of 7 items passed, 356 s
+   PASS  macros       15 of 15 items passed, 367 s
+   PASS  mutants      2 of 2 items passed, 386 s
+   PASS  lvs          7 of 7 items passed, 521 s
+   PASS  electrical   13 of 13 items passed, 552 s
+   PASS  parasitics   3 of 3 items passed, 554 s
+   PASS  corners      11 of 11 items passed, 557 s
+   PASS  slack        42 of 42 items passed, 558 s
+   PASS  power        4 of 4 items passed, 842 s
+   PASS  gatesim      24 of 24 items passed, 938 s
+   PASS  rtl          6 of 6 items passed, 1138 s
+   PASS  drc          3 of 3 items passed, 1144 s
+   PASS  ir           2 of 2 items passed, 1253 s
+   PASS  constrained  19 of 19 items passed, 1255 s
+   PASS  clocks       16 of 16 items passed, 1256 s
+   PASS  exceptions   3 of 3 items passed, 1256 s
+   PASS  sdc          21 of 21 items passed, 1256 s
+   PASS  routing      6 of 6 items passed, 1467 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS micromesh_bounds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared the run with ``runs/signoff.csv`` as run 24's first
+sign-off wrote it (``--record``), before the clock fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 24, first sign-off
+     - run 26
+   * - setup WNS func SS / TT / FF (ps)
+     - +14.6 / +170.9 / +243.0
+     - +14.7 / +170.6 / +242.4
+   * - hold WNS func SS / TT / FF (ps)
+     - +16.8 / +17.9 / +9.9
+     - +17.8 / +15.7 / +6.8
+   * - port registers from the mean clock arrival at SS (ps)
+     - 50.5
+     - 37.5
+   * - clock slew at TT (ps)
+     - 104.6
+     - 48.7
+   * - clock skew at SS (ps)
+     - 148.4
+     - 103.3
+   * - power at SS (mW)
+     - 53.99
+     - 53.99
+   * - standard-cell area (um2)
+     - 16711.8
+     - 16711.9
+   * - wire length (um)
+     - 750,224
+     - 750,235
+   * - branch coverage (%)
+     - 97.7
+     - 98.1
+   * - mutants caught (%)
+     - 90.0
+     - 93.3
+
+The own checks (``make -k own-checks``) on the same database:
+
+.. code-block:: text
+
+   RESET PATHS PASS: build/flow/results/asap7/micromesh_bounds/eco/6_final.v
+     XCHECK PASS
+   throughput: PASS, triangle_cycles x lanes = 1530.0, limit 1536 (256 cycles at 6 lanes, 512.0 cycles at 3)
+   ROOT LATENCY PASS: worst 36 cycles, limit 44
+   slvt_share: PASS, SLVT 0.03% of 123,359 cells, limit 32%
+   gds_layers: PASS, 0 shapes on GDS layers 80 (M8), 90 (M9), 75 (V7), 85 (V8), 95 (V9), every datatype, every cell
+   l_utilisation: PASS, 53.57% of the L, limit 70%
+   chain  0  apb_clk     56  pass (true, 5 buffers, 0 inverters)
+   chain  5  clk        949  pass (inverting, 116 buffers, 0 inverters)
+   SCAN SHIFT PASS
+
+The scan shift check first stopped with ``no model for ICGx5_ASAP7_75t_SL``;
+the model was added to ``tests/scan/cells.v`` (``e94b128``) and the check run
+again.
+
+Not run: a second full rebuild of release 1.4 (run 25 was stopped), the
+``--record`` run on the final database, and ``make own-checks-selftest`` and
+``make power-split`` on it.
 
 Tests of the three mends
 ========================
@@ -164,7 +274,7 @@ may reach only synchroniser stages and output ports.
    * - release 1.4, ``1_2_yosys.v`` of this run
      - PASS; the self-test, which takes the retiming stages out, fails with 750 and 47
    * - release 1.4, final netlist
-     - «final reset paths»
+     - PASS (own checks of run 26)
 
 The sign-off crossings check passed with the new entries (9 of 9), the core
 registers' reset entering the APB domain as a synchroniser::

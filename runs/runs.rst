@@ -198,13 +198,13 @@ Runs
      - 0 router markers, 0 beyond stock rules
      - 16,568 final
    * - 24 release 1.4 from a clean clone
-     - sign-off of release 1.4: first FAIL on clocks, then «R24»
-     - «WNS24»
+     - sign-off, FAIL on clocks only (slew 104.6 ps at TT, one port register 50.5 ps)
+     - +14.6 (SS, func)
      - 0
-     - «HOLD24»
+     - +9.9 (FF)
      - 0
      - 0 router markers, 0 beyond stock rules
-     - «AREA24»
+     - 16,711.8 final
    * - 25 second clean build of release 1.4
      - detailed routing, stopped (databases equal to run 24's up to the clock tree)
      -
@@ -213,3 +213,11 @@ Runs
      - 0
      - not run
      - as run 24 up to the clock tree
+   * - 26 release run of release 1.4
+     - ``signoff run --release`` on run 24 after the clock-fix stage: SIGNOFF PASS, 29 checks
+     - +14.7 (SS, func)
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0 router markers, 0 beyond stock rules
+     - 16,711.9 final

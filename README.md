@@ -8,46 +8,71 @@ and sends a conservative FP32 box for each node on a 256-bit stream to the box
 compressor in its notch. It is one flat block with ten SRAMs on the ASAP7 PDK,
 with the routing stack cut to M1 to M7, at 1.1 GHz.
 
-![release 1.3 on release 1.2's layout, run 22's database: the 59 new cells ringed in red](runs/img/eco_run16_small.png)
+![release 1.4, run 24's build after the clock-fix stage: routing layers M2 to M7](runs/img/route_run24_small.png)
 
-Release 1.3 makes the `ERRORS` register write-one-to-clear, so that a driver
-can restart the error counts without a core reset. It is made as an ECO on
-release 1.2's final routed database, which stays as it was: the RTL, model and
-bench changes are patches in `eco/` that make applies to copies, a functional
-patch found against the patched synthesis is edited into the database, and the
-ECO has its own sign-off configuration, `signoff/micromesh_bounds_errors.toml`,
-with the same locked limits, a `[frozen]` table against release 1.2's database
-and its own size targets. Release 1.2 has no spare cells, so the ECO adds and
-removes cells in the base layers and is not a metal-only change.
+Release 1.4 mends three defects of release 1.3's RTL and is laid out as a new
+run from the mended sources, with the same outline, pins and SRAM placement:
 
-Release 1.3 builds from commit `5314565`. Its release run, run 22,
-`signoff run signoff/micromesh_bounds_errors.toml --release` on release 1.2's
-databases of run 15 and the ECO stages of that commit, whose final database is
-byte for byte run 19's, gave:
+- an offset of a node with height 1 came out one or more units low when the
+  bias cancelled part of the product, so its box could miss the exact box
+  (`offset_multiply_add` now keeps one more bit below the product);
+- a record beat after a block beat that took the place of the second record
+  beat was taken as that second beat, which lost the next triangle and
+  miscounted `ERRORS` (`input_unit`);
+- the APB side read the core-reset flag, which rises at any time relative to
+  `apb_clk`, as data in registers that it does not reset, so one exchange
+  could see two values of it. Every register now reads its domain's reset
+  and the APB side's core-reset flag at clock edges, and only the port gates
+  take the raw resets at once (`reset_sync`, `micromesh_bounds`, `apb_regs`).
 
-    SIGNOFF PASS micromesh_bounds_errors: 30 passed; not applicable: antenna, rebuilt, levels, faults
+Release 1.3's `ERRORS` write-one-to-clear, which was an ECO on release 1.2's
+layout, is part of the sources now.
 
-The own checks on that database all pass, with the scan shift through all 16
-chains (55 registers on `apb_clk`, 948 on each `clk` chain). Release 1.2's own
-configuration gave SIGNOFF PASS on run 15's database.
+Release 1.4 builds from commit `8dff4b9`. Run 24 built it from a clean clone
+with an empty `build/` (`make signoff RECORD=1`, eight threads). Its first
+sign-off failed only the clock checks: four leaf clock gates of the scheduler
+drove registers up to 85 um apart (105 ps of clock slew at TT against 60 ps),
+and a port register sat 50.5 ps after the mean clock arrival against 45.5 ps.
+The `clock-fix` stage now gives those gates and that register's buffer larger
+or faster cells on the finished database and routes their nets again. The
+release run, run 26, `signoff run signoff/micromesh_bounds.toml --release` at
+`8dff4b9` on run 24's build after that stage, gave
 
-Release 1.3 is not signed off from a clean checkout. The rebuild of run 20
-(`make signoff RECORD=1`, 10 threads, from an empty `build/`) did not repeat run
-15's routes: global routing printed the same log but wrote guides that differ
-in 21 lines, and detailed routing then differed throughout. In that rebuild
-the 100-load net of the scheduler came out on more M2 and M3, and release 1.2
-failed the slew limit on it (370 to 400 ps against 320 ps, where run 15 read
-302 to 319 ps). The ECO's route first failed there too, after two stops on pins
-without an access point in one process; with each attempt in a process of its
-own it routes clean (run 23), and the ECO's configuration on that database
-then fails only on the same slew, which the ECO inherits. The slew miss stands
-as an own row in `signoff/pending`, and the release goes on from the best
-routed database.
+    SIGNOFF PASS micromesh_bounds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-Release 1.2's sources and scripts are those of commit `489b706` (run 15),
-release 1.1's those of `1d213f2` (run 12) and release 1.0's those of `c47e151`
-(run 09). `make signoff` builds release 1.2 and then the ECO, and runs the
-sign-off command and the own checks on each.
+and the own checks on that database passed (`make own-checks`: reset paths, four-state reset, throughput 1,530, root latency 36 cycles, scan shift through all 16 chains, SLVT 0.03 %, no M8 or M9 shapes, 53.57 % of the L).
+
+## Release 1.3 to 1.4
+
+| figure | release 1.3 (run 22) | release 1.4 (run 26) |
+|---|---|---|
+| cells after synthesis, without buffers and ties | 120,997, - | 120,122, 111,334 |
+| setup WNS func SS / TT / FF (ps) | +12.4 / +205.8 / +262.2 | +14.7 / +170.6 / +242.4 |
+| hold WNS func SS / TT / FF (ps) | +20.2 / +14.9 / +7.7 | +17.8 / +15.7 / +6.8 |
+| setup WNS shift SS / TT / FF (ps) | +7465.4 / +7616.8 / +7685.0 | +7453.7 / +7581.6 / +7653.4 |
+| port registers from the mean clock arrival (ps, limit 45.5) | 40.5 | 37.5 |
+| clock skew, clock slew at TT (ps) | 100.3, 38.3 | 103.3, 48.7 |
+| power at SS on the workload (mW) | 54.03 | 53.99 |
+| static IR drop (%) | 2.15 | 2.19 |
+| cells placed, standard-cell area (um2) | 122563, 16568 | 123359, 16712 |
+| wire length (um) | 739,325 | 750,235 |
+| router violations, DRC beyond stock rules | 0, 0 | 0, 0 |
+| scan chains (registers) | 55 on `apb_clk`, 948 on each `clk` chain | 56 on `apb_clk`, 948 or 949 on each `clk` chain |
+
+Every figure of release 1.3 is from run 22's sign-off report and every figure
+of release 1.4 from run 26's. Power and drop rest on the typical-only SRAM
+views and are estimates. The layout is new, so the figures move with the
+placement and routes as well as with the mends. The resize step now bounds
+every net's fanout at 32, which split 756 nets with 1,236 buffers, and no net
+keeps the 100 loads on one driver that broke the slew limit in run 20.
+
+Release 1.3's ECO stages (`eco/`, `flow/eco_errors.py`, `flow/eco_merge.py`,
+`flow/eco_patch.py`, `flow/eco_errors_*.tcl` and
+`signoff/micromesh_bounds_errors.toml`) stay in the tree and run at commit
+`5314565`, where they build release 1.3 on release 1.2's layout; the Makefile no
+longer includes them. Release 1.2's sources and scripts are those of commit
+`489b706` (run 15), release 1.1's those of `1d213f2` (run 12) and release 1.0's
+those of `c47e151` (run 09).
 
 ## Release 1.2 to 1.3
 
@@ -75,41 +100,6 @@ link of the next chain that passes within 5 um, by reconnecting scan inputs
 only (run 19). Every figure of release 1.2 is from run 15's sign-off report
 and every figure of release 1.3 from run 22's. Power and drop rest on the
 typical-only SRAM views and are estimates.
-
-What release 1.3 closes:
-
-- `ERRORS` write-one-to-clear in the specification, interface, model, bench
-  (`errors` run, `e_clear` case) and a unit bench, with the ECO proven
-  equivalent to the patched RTL.
-- The frozen check: ports, pins, pin order, outline, placement and clock tree
-  of release 1.2 unchanged but for the listed cells, within the ECO's targets.
-- Scan chain balance of the ECO (runs 16 to 18 left the `clk` chains at 947 to
-  950); the scan shift check now shifts every chain whose only fault is the
-  balance (run 19).
-- The `--release` run of the ECO's configuration (runs 21 and 22).
-- The ECO's route after a second stop on a pin without an access point: each
-  attempt now runs in a process of its own (runs 22 and 23).
-
-What stays open:
-
-- The rebuild from a clean checkout (runs 20 and 23): global routing does not
-  repeat at a fixed thread count, and release 1.2, and with it the ECO, then
-  missed the slew limit on the 100-load net (`rebuild_release_1_2`).
-- The BUFx10 with 100 loads on `front/scheduler/net17758` in release 1.2, which
-  its ECO mends by an SLVT swap rather than by splitting the net; a larger
-  driver does not help, since the wire sets the slew.
-- Clock skew of 99.7 ps and the port registers 39.1 ps from the mean arrival
-  (limit 45.5 ps) in release 1.2, since a gated register is clocked one gate
-  delay after the free ones on its leaf.
-- No spare cells, so that a later change, like this one, can only be made in
-  the base layers.
-- `cell_count` (own row): 120,979 cells after synthesis against the planned
-  50,000; the locked ceiling is met.
-- Two mutants survive the bench and are proven equivalent only under stated
-  assumptions (`make mutant-proofs`).
-- The rule for a count that lands at the clearing edge is checked only by the
-  unit bench `tests/unit/errors_clear_tb.sv`, since the ports do not show at
-  which edge the core takes a request.
 
 ## Release 1.1 to 1.2
 
@@ -161,73 +151,86 @@ registers on its leaf.
 
 ## Targets
 
-Figures are release 1.2's from run 15 unless another source is named (records
-in `runs/`); release 1.3's differ as the table above gives them.
+Figures are release 1.4's from run 26, the release run on run 24's build (records in `runs/`).
 
 | target | required | measured | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; release 1.3 SIGNOFF PASS, 30 checks with `--release`; not from a clean checkout | runs 15, 22, 20 and 23 |
-| setup WNS, func, SS / TT / FF | >= 0 | +11.6 / +203.5 / +266.0 ps | run 15 |
-| hold WNS, func, SS / TT / FF | >= 0 | +21.1 / +14.9 / +8.9 ps | run 15 |
-| setup WNS, shift, SS / TT / FF | >= 0 | +7,463 / +7,615 / +7,683 ps; hold as func | run 15 |
-| port registers from the mean clock arrival | <= 45.5 ps | 39.1 ps (SS) | run 15 |
-| register clock-pin slew at TT | <= 60 ps | 38.0 ps | run 15 |
-| clock latency and skew at SS | reported | 326 ps mean, 99.7 ps skew | run 15 |
-| static IR drop per rail, ideal feed points | <= 3 % | VDD 2.15 %, VSS 2.04 % (SRAM powers estimated) | run 15 |
-| router markers, DRC beyond stock rules | 0 | 0, 0 | run 15 |
-| routing overflow | 0 | 0 at global routing | run 15 |
-| slew, capacitance, port buffers | within limits | pass (after the ECO's slew swap) | run 15 |
-| die area | <= 69,000 um2 | 68,975 um2 (330.912 x 208.440 um, fixed outline) | run 15 |
-| cells | about 50,000 (ceiling 100,000; synthesis may hold 150,000) | 120,979 after synthesis (112,215 without buffers and ties), 122,529 final | run 15 |
-| utilisation of the L | 52 % planned, 50 to 54 % at the floorplan | 50.1 % at the floorplan; 53.3 % final with taps | run 15, `scripts/l_utilisation.py` |
-| shapes on M8, M9 and their vias | 0 | 0 | run 15, `scripts/gds_layers.py` |
-| SLVT share | <= 32 % | 0.06 % | run 15, `scripts/slvt_share.py` |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS with `--release`, 29 checks; run 24's first sign-off failed the clock checks before the clock-fix stage | runs 24 and 26 |
+| setup WNS, func, SS / TT / FF | >= 0 | +14.7 / +170.6 / +242.4 ps | run 26 |
+| hold WNS, func, SS / TT / FF | >= 0 | +17.8 / +15.7 / +6.8 ps | run 26 |
+| setup WNS, shift, SS / TT / FF | >= 0 | +7453.7 / +7581.6 / +7653.4 ps; hold as func | run 26 |
+| port registers from the mean clock arrival | <= 45.5 ps | 37.5 ps (SS) | run 26 |
+| register clock-pin slew at TT | <= 60 ps | 48.7 ps | run 26 |
+| clock latency and skew at SS | reported | 346 ps mean, 103.3 ps skew | run 26 |
+| static IR drop per rail, ideal feed points | <= 3 % | VDD 2.19 %, VSS 2.00 % (SRAM powers estimated) | run 26 |
+| router markers, DRC beyond stock rules | 0 | 0, 0 | run 26 |
+| routing overflow | 0 | 0 at global routing | run 26 |
+| slew, capacitance, port buffers | within limits | pass | run 26 |
+| die area | <= 69,000 um2 | 68,975 um2 (330.912 x 208.440 um, fixed outline) | run 26 |
+| cells | about 50,000 (ceiling 100,000; synthesis may hold 150,000) | 120,122 after synthesis (111,334 without buffers and ties), 123,359 placed | run 26 |
+| utilisation of the L | 52 % planned, 49 to 54 % at the floorplan | 49.96 % at the floorplan; 53.57 % final with taps | run 26, `scripts/l_utilisation.py` |
+| shapes on M8, M9 and their vias | 0 | 0 | run 26, `scripts/gds_layers.py` |
+| SLVT share | <= 32 % | 0.03 % | run 26, `scripts/slvt_share.py` |
 | triangle_cycles x lanes | <= 1,536 | 510 x 3 = 1,530 | testbench `workload`, `scripts/throughput.py` |
 | root box after the last input beat | <= 44 cycles | 36 | `scripts/root_latency.py` |
 | latency through an idle block | 39 + 6 N cycles, exactly | met for 16 triangles of levels 0 to 5 | testbench `latency` |
-| scan chains shift | all 16, gated registers in the chains | all 16 (52 registers on `apb_clk`, 947 or 948 on `clk`); release 1.3 all 16 (55, and 948 on each `clk` chain) | runs 15 and 19, `scripts/scan_shift.py` |
-| control outputs known after reset (four-state) | all | all | run 15, `scripts/xcheck.py` |
-| mutants caught | 85 % of 30, 70 % of 20 control | 28 of 30, 20 of 20; the other two proven equivalent under stated assumptions | run 15, `make mutant-proofs` |
-| line and branch coverage | 90 % | 99.6 %, 97.7 % | run 15 |
-| power at SS on the workload | at most 58.0 mW (10 % below 1.1) | 54.0 mW, SRAMs 17.6 mW as estimated | run 15 |
-| continuous integration | about 20 min | 1,412 s on a clean clone at four cores | dry run of `6495b26` |
+| scan chains shift | all 16, gated registers in the chains | all 16 (56 registers on `apb_clk`, 948 or 949 on `clk`) | run 26, `scripts/scan_shift.py` |
+| control outputs known after reset (four-state) | all | all | run 26, `scripts/xcheck.py` |
+| reset flags reach only synchroniser stages and port gates | all | all | run 26, `scripts/reset_paths.py` |
+| mutants caught | 85 % of 30, 70 % of 20 control | 28 of 30, 20 of 20; the other two proven equivalent under stated assumptions | run 26, `make mutant-proofs` |
+| line and branch coverage | 90 % | 99.7 %, 98.1 % | run 26 |
+| power at SS on the workload | at most 58.0 mW (10 % below 1.1) | 53.99 mW, SRAMs 17.6 mW as estimated | run 26 |
+| continuous integration | about 20 min | 1,679 s on a clean clone at four cores | dry run of `1169414` |
 
 ## Status
 
-Release 1.3's RTL is release 1.2's (frozen at `bdf12da`) with `eco/rtl.patch`
-applied to a copy; the files in `rtl/`, the locked bench and cases and the
-limits are unchanged. The outline, pins, placement and clock tree are release
-1.2's but for the ECO's cells, as the frozen check holds them.
+The locked bench and cases and the limits are unchanged. The release's bench
+additions are in `tests/bench.patch`.
 
-Release 1.3's closed and open items are listed under the table above. Further
-notes on the work:
+What stays open:
 
-- The ECO's functional patch is found by simulation (`flow/eco_patch.py`,
-  32,768 vectors with carry, saturation and address patterns, then checked on
-  two fresh seeds and seen to fail on a planted fault); the proof is sign-off's
-  equivalence check. Its first version sampled the counters' carry chains in
-  one polarity only, and the check then found 18 registers different.
-- The router flags pins without an access point (DRT-1231) when it is run
-  again on release 1.2's final database, on nets that the ECO did not touch
-  and with no edit at all. A second call of the router in the same process
-  did not converge after such a stop (runs 17 and 20), so the ECO now starts
-  each attempt in a new process with the wires of every stuck net taken off
-  (runs 22 and 23). Each call of the router routes the 23 clock nets with the
-  tree's non-default rule again.
-- The `errors` run does not test an APB reset during an `ERRORS` write, which
-  the documents leave open, nor a clear carried by the resend of `MODE`, which
-  cannot be seen.
-- Clock slew 38.0 ps at TT (limit 60 ps) in release 1.2, since gated registers
-  are clocked one gate delay after the free ones.
-- `flow/floorplan.py --selftest` keeps a band test that the 1.2 netlist no
-  longer fails; `make floorplan-selftest` runs `flow/floorplan_selftest.py`
-  instead, and the old test stays until the file changes for a floorplan
-  reason, since it keys the floorplan stage.
+- `cell_count` (own row): 120,122 after synthesis (111,334 without buffers and ties), 123,359 placed against the planned 50,000; the locked
+  ceiling is met.
+- Global routing does not repeat at a fixed thread count. Run 25, a second
+  clean build of the same sources, matched run 24 byte for byte up to the
+  clock tree and wrote a different global-routing database, like run 20 for
+  release 1.2. It was stopped in detailed routing, so a second full rebuild of
+  release 1.4 has not been signed off.
+- The clock-fix stage names five cells of this netlist. A netlist that differs
+  (new RTL or synthesis) needs the stage's list found again from its own
+  sign-off; the stage stops when a named cell is missing or has another
+  master.
+- The leaf clock gates of synthesis are returned one per leaf net at the
+  centre of their registers, and an ICGx2 can then drive registers 85 um
+  apart. The clock-fix stage mends the four such gates of this layout; the
+  clock-tree step itself still sizes gates by register count alone.
+- Clock skew of 103.3 ps at SS and the port registers 37.5 ps from the mean
+  arrival (limit 45.5 ps), since a gated register is clocked one gate delay
+  after the free ones on its leaf.
+- No spare cells, so that a later change can only be made in the base layers.
+- Two mutants survive the bench and are proven equivalent only under stated
+  assumptions (`make mutant-proofs`).
+- The rule for a count that lands at the clearing edge is checked only by the
+  unit bench `tests/unit/errors_clear_tb.sv`, since the ports do not show at
+  which edge the core takes a request.
+- The bench checks that the block resets and runs with `test_mode` high, not
+  when the bypassed resets take effect, which the documents do not give; a
+  design without the bypass would pass it.
+- With `clk` slower than about 13 ns, an `apb_rst_n` that cuts a resend of
+  `MODE` can leave the core's late acknowledge to finish the next exchange, so
+  that an `ERRORS` write clears twice (`tests/unit/back_end.sh`, seeds 19 and
+  35, kept as known misses). At the 909 ps clock the acknowledge settles while
+  the APB registers are still in reset.
+- A core reset shorter than the specified 40 ns can go unseen by the APB side,
+  which then does not send `MODE` again until the next exchange.
+- The `errors` run does not test an APB reset during an `ERRORS` write, whose
+  outcome the interface leaves to chance, nor a clear carried by the resend of
+  `MODE`, which cannot be seen.
+- `runs/signoff.csv` holds run 24's first sign-off (`--record`), before the
+  clock fix; run 26's record check holds the release within 2 % of it, and no
+  `--record` run was made on the final database.
 - The kit's technology LEF has its OVERLAP layer commented out, so the top
   level must enable it to read the L of the abstract.
-- The hold buffers of release 1.2 are counted in the database by step
-  (`make hold-count`: 3,322, of which 3,162 at the tree and 160 at global
-  routing).
 
 ## Building and testing
 
