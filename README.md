@@ -180,7 +180,7 @@ Figures are release 1.4's from run 26, the release run on run 24's build (record
 | mutants caught | 85 % of 30, 70 % of 20 control | 28 of 30, 20 of 20; the other two proven equivalent under stated assumptions | run 26, `make mutant-proofs` |
 | line and branch coverage | 90 % | 99.7 %, 98.1 % | run 26 |
 | power at SS on the workload | at most 58.0 mW (10 % below 1.1) | 53.99 mW, SRAMs 17.6 mW as estimated | run 26 |
-| continuous integration | about 20 min | 1,679 s on a clean clone at four cores | dry run of `1169414` |
+| continuous integration | about 20 min | 1,398 s on a clean clone at four cores | dry run of `e3a266a` |
 
 ## Status
 
