@@ -273,8 +273,10 @@ Where requests meet
      - ``MODE`` is unchanged; the exchange sends the current ``MODE``
    * - ``ERRORS`` write
      - APB write, core reset
-     - the reset wins; the write completes with ``apb_pslverr`` high, and the
-       reset clears both counts
+     - the reset wins and clears both counts; a write still in flight when
+       the APB side's flag of the core reset is set completes with
+       ``apb_pslverr`` high, and one that completes before then completes
+       normally
    * - ``ERRORS`` write
      - APB write, ``apb_rst_n``
      - the reset wins and the write ends without a response; the counts may
