@@ -241,7 +241,8 @@ each one faults that it must catch.
        integration) and the final one, so that every register reads a reset
        at clock edges
      - each pair of retiming stages taken out, so that the raw flags reach the
-       registers
+       registers; each stage's input is traced back through buffers, hold
+       buffers and inverters, which the final netlist has between the stages
    * - ``scripts/xcheck.py``
      - four-state Icarus simulation of the RTL as Yosys elaborates it (Icarus 13
        does not accept unpacked array parameters), with unknown inputs, both

@@ -16,6 +16,8 @@ OUT = ROOT / "build" / "reset_paths"
 SEQUENTIAL = re.compile(r"DFF|SDF|ICG|DHL|DLL|fakeram", re.IGNORECASE)
 SYNCHRONISER_CELL = re.compile(r"^DFFASRHQN")
 ASYNC_PINS = ("SETN", "RESETN")
+# single-input cells that pass a net on: buffers, hold buffers and inverters
+REPEATER_CELL = re.compile(r"^(BUF|HB|INV)")
 
 
 def liberty_files():
@@ -109,11 +111,28 @@ class Netlist:
 def bypass_retiming(module):
     # the shape of release 1.3: the logic reads the asynchronous flag itself, so each pair of stages that
     # retimes a flag is taken out and the pair's output net joined to the flag
+    # on a placed netlist, buffers or hold buffers may sit between the stages, so each stage's D is
+    # traced back through single-input buffers and inverters to the net that the previous stage drives
     netlist = Netlist(module)
+    driver = {}
+    for name, cell in module["cells"].items():
+        if REPEATER_CELL.match(cell["type"]):
+            inputs = [bits[0] for pin, bits in cell["connections"].items()
+                      if cell.get("port_directions", {}).get(pin) == "input"]
+            for bit in netlist.outputs(name):
+                driver[bit] = inputs[0]
+
+    def origin(bit):
+        seen = set()
+        while bit in driver and bit not in seen:
+            seen.add(bit)
+            bit = driver[bit]
+        return bit
+
     stages = {}
     for name, cell in module["cells"].items():
         if SYNCHRONISER_CELL.match(cell["type"]) and not netlist.live_async(name):
-            stages[cell["connections"]["D"][0]] = cell["connections"]["QN"][0]
+            stages[origin(cell["connections"]["D"][0])] = cell["connections"]["QN"][0]
     joins = {}
     for name in netlist.flags():
         for flag in netlist.outputs(name):
