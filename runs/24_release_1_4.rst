@@ -237,9 +237,9 @@ The scan shift check first stopped with ``no model for ICGx5_ASAP7_75t_SL``;
 the model was added to ``tests/scan/cells.v`` (``e94b128``) and the check run
 again.
 
-Not run: a second full rebuild of release 1.4 (run 25 was stopped), the
-``--record`` run on the final database, and ``make own-checks-selftest`` and
-``make power-split`` on it.
+Not run here: a second full rebuild of release 1.4 (run 25 was stopped). The
+``--record`` run on the final database, ``make own-checks-selftest`` and
+``make power-split`` ran later on the same build (run 27, below).
 
 Tests of the three mends
 ========================
@@ -313,3 +313,84 @@ release 1.2:
 
 It was stopped in detailed routing to give the clock-fix stage the machine, so
 no second rebuild of release 1.4 has been routed or signed off.
+
+Run 27: record on the final database
+====================================
+
+``make signoff RECORD=1`` at eight threads in run 24's clone, brought to commit
+``5ca71d0`` (changes of documents, the run records and the scan model since
+``8dff4b9``). Every stage from synthesis to the ECO and every view was found
+unchanged by its key and skipped, so the sign-off command read the database of
+runs 24 and 26::
+
+   stage clock-fix: unchanged, key 2a7de7c26036, skipped
+   stage eco: unchanged, key 6face3ad77e2, skipped
+   PASS  slack        42 of 42 items passed, 591 s
+   PASS  drc          3 of 3 items passed, 1746 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS micromesh_bounds: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` now holds these figures. Against run 24's first sign-off,
+setup slack went from 14.579 to 14.697 ps, hold slack from 9.923 to 6.771 ps,
+power from 53.9894 to 53.9885 mW and wire length from 750,224 to 750,235 um;
+the other figures are the same. The own checks passed as in run 26, and the
+drop maps gave 2.19 % (VDD) and 2.00 % (VSS).
+
+``make own-checks-selftest`` first stopped at its first script::
+
+   reset_paths: selftest found no retiming stages to take out
+
+On the final netlist, hold repair has put an ``HB4xp67`` between the stages of
+each synchroniser, so the self-test, which looked for a stage's D on the
+previous stage's output, found no pair. It now traces each stage's input back
+through buffers, hold buffers and inverters (commit ``727ac2c``), and run again
+on both netlists::
+
+   FAIL  apb_reset_sync/second: 1 synchroniser stages, ports ['apb_pready'], 49 other register pins
+   FAIL  core_reset_sync/second: 1 synchroniser stages, ports ['in_ready', 'out_valid'], 789 other register pins
+   RESET PATHS SELFTEST PASS: the flags reach other registers without their retiming
+
+(the synthesised netlist gives 47 and 750 register pins). The other self-tests
+passed on the final database: xcheck, throughput, root latency, scan shift
+(seven planted netlists, 184 s), SLVT share, GDS layers and L utilisation.
+
+``make power-split`` on run 27's sign-off report (power at SS on the bench
+workload, mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.2 (run 15)
+     - release 1.4 (run 27)
+   * - clock tree
+     - 6.84
+     - 6.839
+   * - clock gates
+     - 0.79
+     - 0.804
+   * - register clock pins
+     - 9.08
+     - 9.089
+   * - register data
+     - 2.64
+     - 2.652
+   * - combinational, without hold buffers
+     - 15.60
+     - 15.488
+   * - hold buffers
+     - 0.13
+     - 0.121
+   * - leakage
+     - 1.32
+     - 1.369
+   * - SRAMs (as the specification estimates them)
+     - 17.63
+     - 17.626
+   * - total
+     - 54.02
+     - 53.988
+
+The split's own OpenSTA pass lies within 0.20 % of the sign-off report in
+internal, switching and leakage power, and every one of 450,352 pins carries
+workload activity.

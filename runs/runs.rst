@@ -221,3 +221,11 @@ Runs
      - 0
      - 0 router markers, 0 beyond stock rules
      - 16,711.9 final
+   * - 27 record of release 1.4
+     - ``make signoff RECORD=1`` on run 24's build (every stage unchanged): SIGNOFF PASS, 28 checks, figures written to ``runs/signoff.csv``
+     - +14.7 (SS, func)
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0 router markers, 0 beyond stock rules
+     - 16,711.9 final

@@ -42,6 +42,12 @@ release run, run 26, `signoff run signoff/micromesh_bounds.toml --release` at
 
 and the own checks on that database passed (`make own-checks`: reset paths, four-state reset, throughput 1,530, root latency 36 cycles, scan shift through all 16 chains, SLVT 0.03 %, no M8 or M9 shapes, 53.57 % of the L).
 
+Run 27, `make signoff RECORD=1` on the same build at commit `5ca71d0` (every
+stage and view unchanged by its key), gave `SIGNOFF PASS micromesh_bounds: 28
+passed` (the record check writes in place of comparing) and wrote
+`runs/signoff.csv` from the final database; `make own-checks-selftest` and
+`make power-split` ran on it (run record "Run 24: release 1.4 from a clean clone", section "Run 27: record on the final database").
+
 ## Release 1.3 to 1.4
 
 | figure | release 1.3 (run 22) | release 1.4 (run 26) |
@@ -226,9 +232,6 @@ What stays open:
 - The `errors` run does not test an APB reset during an `ERRORS` write, whose
   outcome the interface leaves to chance, nor a clear carried by the resend of
   `MODE`, which cannot be seen.
-- `runs/signoff.csv` holds run 24's first sign-off (`--record`), before the
-  clock fix; run 26's record check holds the release within 2 % of it, and no
-  `--record` run was made on the final database.
 - The kit's technology LEF has its OVERLAP layer commented out, so the top
   level must enable it to read the L of the abstract.
 
