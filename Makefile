@@ -77,7 +77,7 @@ FINAL_RESULTS ?= $(ECO_RESULTS)
 PYTHON_EXE ?= python3
 
 .PHONY: signoff own-checks own-checks-selftest reset-paths-synth reset-paths xcheck root-latency scan-shift slvt-share gds-layers l-utilisation throughput \
-	power-split power-split-selftest power-estimate hold-count hold-count-selftest
+	power-split power-split-selftest power-estimate hold-count hold-count-selftest layout-compare layout-compare-selftest
 
 # the asynchronously asserted reset flags reach only synchroniser stages and port gates, on the
 # synthesised netlist in continuous integration and on the final one, and fail once their retiming is taken out
@@ -122,6 +122,15 @@ hold-count:
 
 hold-count-selftest:
 	$(OPENROAD) -python -exit scripts/hold_count.py --results $(FLOW_RESULTS) --final $(ECO_RESULTS)/6_final.odb --selftest
+
+# the design content of two databases of the same stage, for a rebuild: LAYOUT_A and LAYOUT_B name them
+LAYOUT_A ?= $(ECO_RESULTS)/6_final.odb
+layout-compare:
+	test -n "$(LAYOUT_B)" || { echo "layout-compare: set LAYOUT_B to the database to compare with $(LAYOUT_A)"; exit 1; }
+	$(OPENROAD) -python -exit scripts/layout_compare.py $(LAYOUT_A) $(LAYOUT_B)
+
+layout-compare-selftest:
+	$(OPENROAD) -python -exit scripts/layout_compare.py --selftest $(LAYOUT_A)
 
 # the same split on a placed or clock-tree database, with placement parasitics and the workload's
 # activity on that netlist; the sign-off power step fails on an unrouted database, after it has written

@@ -250,6 +250,7 @@ Icarus Verilog, KLayout with its Python module (`$PYTHON_EXE`) and Python 3.
 | `make unit-clear` | the clear-timing unit bench of `ERRORS` and its six faulty copies |
 | `make reset-paths-synth`, `make reset-paths` | every asynchronously set or cleared flip-flop must reach only synchroniser stages and output ports, on the synthesised or the final netlist; the self-test takes the retiming stages out and must fail |
 | `make hold-count` | hold buffers in the final database by the step that inserted them, against the flow logs (`make hold-count-selftest` plants wrong counts) |
+| `make layout-compare LAYOUT_B=...` | the design content of two databases (placement, pins, connections, routes and global-routing guides, as DEF text and guides) compared section by section, the final database against `LAYOUT_B` unless `LAYOUT_A` is set; for a rebuild whose database bytes differ (`make layout-compare-selftest` moves a cell, doubles a guide and takes out one net's routes, and must see each) |
 | `make check-model` | the reference model's self-test |
 | `make bench` | `signoff run ... --only lock,design,bench,coverage,mutants` |
 | `make equiv`, `make equiv-selftest` | each unit rewritten after release 1.0 without a change of function against its 1.0 copy in `tests/equiv/release`, and the same checks fed a wrong edit, which must fail |
