@@ -314,6 +314,25 @@ release 1.2:
 It was stopped in detailed routing to give the clock-fix stage the machine, so
 no second rebuild of release 1.4 has been routed or signed off.
 
+The two global-routing databases were compared later by their content with
+``scripts/layout_compare.py`` (commit ``67b6785``), which writes each as DEF and
+adds the guides::
+
+   A .../run24/repo/build/flow/results/asap7/micromesh_bounds/base/5_1_grt.odb: content a58ef2ad5f73
+   B .../run25/repo/build/flow/results/asap7/micromesh_bounds/base/5_1_grt.odb: content a58ef2ad5f73
+   COMPONENTS         129470     129470        0        0
+   GUIDES            1136118    1136118        0        0
+   NETS               125161     125161        0        0
+   layout_compare: SAME design content (placement, pins, connections, routes, guides)
+
+So the bytes differ and the design does not: the same cells in the same
+places, the same connections and the same 1,136,118 guides. The global-routing
+logs of the two runs are the same line for line apart from run times, and run
+25's detailed-routing log matched run 24's up to where it was stopped (60 % of
+the first iteration, the same violation counts at each step). Run 20's guides,
+for release 1.2, differed in 21 lines, so a global route that repeats once is
+not yet one that always repeats.
+
 Run 27: record on the final database
 ====================================
 
