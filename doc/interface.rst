@@ -112,7 +112,9 @@ Ports
      - in
      - 1
      - static
-     - 0 in functional mode; 1 bypasses the reset synchronisers
+     - 0 in functional mode; 1 bypasses the reset synchronisers, so that the
+       port gates follow each reset at once and the registers see it at their
+       clock's edges (specification, Scan)
    * - ``scan_en``
      - in
      - 1

@@ -704,4 +704,9 @@ The design has full scan with 16 chains: chain 0 holds the ``apb_clk`` domain an
 chains 1 to 15 the ``clk`` domain. No chain mixes the clocks. The first stage of
 each synchroniser and the reset synchronisers are left out of the chains.
 ``test_mode`` bypasses the reset synchronisers and ``scan_en`` opens every clock
-gate. Shift runs at 100 MHz on both clocks.
+gate. With ``test_mode`` high, each domain's port gates (``in_ready`` and
+``out_valid``, or ``apb_pready``) follow ``rst_n`` or ``apb_rst_n`` at once in
+both directions, and the domain's registers are reset at every edge of its
+clock at which its reset is low, so a reset pulse that spans no edge of its
+clock resets no register. The APB side's flag of the core reset then samples
+``rst_n`` at ``apb_clk`` edges. Shift runs at 100 MHz on both clocks.

@@ -86,7 +86,12 @@ that makes no progress.
      - each reset alone in traffic at its minimum length and longer, accesses in
        the first cycle after each reset, both resets together in either order,
        resets at random phases with the clock running and stopped, a core reset
-       during status reads
+       during status reads; patched: with ``test_mode`` high, a core reset in
+       traffic, a ``rst_n`` pulse between two ``clk`` edges that must drop
+       ``in_ready`` and ``out_valid`` at once and leave the waiting output beat
+       and the rest of the case as they were, an ``apb_rst_n`` pulse between
+       two ``apb_clk`` edges that must leave ``MODE`` as written, and an APB
+       reset
    * - ``reset_sweep``
      - ``rst_n`` asserted at each of 48 ``clk`` cycles of a ``MODE`` write and
        across a ``STATUS`` read; the write must end with an error or complete,

@@ -219,9 +219,11 @@ What stays open:
 - The rule for a count that lands at the clearing edge is checked only by the
   unit bench `tests/unit/errors_clear_tb.sv`, since the ports do not show at
   which edge the core takes a request.
-- The bench checks that the block resets and runs with `test_mode` high, not
-  when the bypassed resets take effect, which the documents do not give; a
-  design without the bypass would pass it.
+- With `test_mode` high the bench checks the bypass only by its effect (a
+  reset pulse between two clock edges drops the port signals and resets no
+  register). The bypassed reset paths are timed only in the shift mode, which
+  bounds them by one shift period with no hold check; there is no capture
+  mode in the constraints.
 - With `clk` slower than about 13 ns, an `apb_rst_n` that cuts a resend of
   `MODE` can leave the core's late acknowledge to finish the next exchange, so
   that an `ERRORS` write clears twice (`tests/unit/back_end.sh`, seeds 19 and
