@@ -237,9 +237,10 @@ The scan shift check first stopped with ``no model for ICGx5_ASAP7_75t_SL``;
 the model was added to ``tests/scan/cells.v`` (``e94b128``) and the check run
 again.
 
-Not run here: a second full rebuild of release 1.4 (run 25 was stopped). The
-``--record`` run on the final database, ``make own-checks-selftest`` and
-``make power-split`` ran later on the same build (run 27, below).
+Not run here: a second full rebuild of release 1.4 (run 25 was stopped; run 28,
+below, is one). The ``--record`` run on the final database, ``make
+own-checks-selftest`` and ``make power-split`` ran later on the same build (run
+27, below).
 
 Tests of the three mends
 ========================
@@ -312,7 +313,7 @@ release 1.2:
      - cd903e0675e4
 
 It was stopped in detailed routing to give the clock-fix stage the machine, so
-no second rebuild of release 1.4 has been routed or signed off.
+run 25 itself was not routed or signed off (run 28 is the second rebuild).
 
 The two global-routing databases were compared later by their content with
 ``scripts/layout_compare.py`` (commit ``67b6785``), which writes each as DEF and
@@ -413,3 +414,94 @@ workload, mW):
 The split's own OpenSTA pass lies within 0.20 % of the sign-off report in
 internal, switching and leakage power, and every one of 450,352 pins carries
 workload activity.
+
+Run 28: second clean build
+==========================
+
+A clean clone of ``1a36e58``, whose flow inputs are those of ``8dff4b9``, with
+the lock beside it and an empty ``build/``, ran ``make signoff FLOW_CORES=8``
+on eight cores beside other work. Every stage wrote the key that run 24 wrote::
+
+   stage synth: finished in 5:30, key 29ef2ba7afc6
+   stage floorplan: finished in 2:08, key 728d52c3930f
+   stage global-place: finished in 9:43, key 0f2053db3234
+   stage place: finished in 3:34, key 9dcd78b26ac1
+   stage cts: finished in 8:30, key 1ba30690224c
+   stage grt: finished in 20:19, key 54e9fe0fcd3f
+   stage route: finished in 44:15, key 44c55d4a451c
+   stage finish: finished in 3:36, key cdf5b9728ddf
+   stage clock-fix: finished in 44:34, key 2a7de7c26036
+   stage eco: finished in 16:07, key 6face3ad77e2
+
+The clock-fix stage stopped twice, on ``net17944`` and ``net20999``, as in run
+24, and routed on its third attempt. ``scripts/layout_compare.py`` found the
+same design in run 24's and run 28's databases after global routing, after
+the finish stage and after the ECO::
+
+   A .../run24/repo/build/flow/results/asap7/micromesh_bounds/eco/6_final.odb: content 357e89c8501e
+   B .../run28/repo/build/flow/results/asap7/micromesh_bounds/eco/6_final.odb: content 357e89c8501e
+   COMPONENTS         305039     305039        0        0
+   GUIDES            1136099    1136099        0        0
+   NETS               125161     125161        0        0
+   layout_compare: SAME design content (placement, pins, connections, routes, guides)
+
+The final netlist and DEF are the same byte for byte (MD5 ``bc806b6be5fb`` and
+``ea4306b9b907``); the GDS bytes differ. The sign-off command on this build,
+with the bench of ``1a36e58``::
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS micromesh_bounds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with the figures of run 27 (setup slack 14.697 ps, hold slack 6.771 ps,
+53.988 mW), drop 2.19 % on VDD and 2.00 % on VSS, and every own check passed
+(reset paths, four-state reset, throughput 1,530, root latency 36, scan shift,
+SLVT 0.03 %, no M8 or M9 shapes, 53.57 % of the L). The flow took 158 minutes
+of stage time at eight threads, and the whole run 3 h 26 min.
+
+So release 1.4 rebuilds from committed files at eight threads: three builds
+(runs 24, 25 and 28) wrote the same global-routing content, and two (runs 24
+and 28) the same final layout. The databases' bytes differ between builds
+while the content does not.
+
+Run 29: release run at ``6041140``
+==================================
+
+Commit ``6041140`` adds the bench's test-mode pulses (``tests/bench.patch``;
+specification, Scan): with ``test_mode`` high, a ``rst_n`` pulse between two
+``clk`` edges must drop ``in_ready`` and ``out_valid`` at once and leave the
+waiting output beat and the rest of the case intact, and an ``apb_rst_n``
+pulse between two ``apb_clk`` edges must leave ``MODE`` as written. Each
+variant of ``rtl/reset_sync.sv`` below was run with ``signoff run ... --only
+design,bench``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``reset_sync``
+     - bench of ``1a36e58``
+     - bench of ``6041140``
+   * - as designed
+     - 16 of 16
+     - 16 of 16
+   * - no bypass (``second_n`` and ``fourth_n`` always)
+     - 16 of 16
+     - 14 of 16: both ``resets`` runs, "the waiting beat is gone"
+   * - bypass of the port gates only
+     - not run
+     - 14 of 16: both ``resets`` runs, ``r_post_d3`` stalls with 2 of 112 beats
+   * - bypass of the registers only
+     - not run
+     - 14 of 16: both ``resets`` runs, "the waiting beat is gone"
+
+The sign-off command's lock, design, bench, coverage and mutants checks on the
+new bench gave the same two survivors as before. The release run,
+``signoff run signoff/micromesh_bounds.toml --release`` at ``6041140`` on run
+24's build (the database of runs 26 and 27, which run 28 rebuilt)::
+
+   PASS  bench        16 of 16 items passed, 354 s
+   PASS  mutants      2 of 2 items passed, 2206 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS micromesh_bounds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures are run 26's; coverage is 99.717 % of lines and 98.087 % of
+branches, and the mutants 28 of 30 and 20 of 20, as in run 26.

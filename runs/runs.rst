@@ -229,3 +229,19 @@ Runs
      - 0
      - 0 router markers, 0 beyond stock rules
      - 16,711.9 final
+   * - 28 second clean build of release 1.4
+     - ``make signoff`` from a clean clone at eight threads: every stage key and the final design as run 24's, SIGNOFF PASS, 29 checks
+     - +14.7 (SS, func)
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0 router markers, 0 beyond stock rules
+     - 16,711.9 final
+   * - 29 release run at 6041140
+     - ``signoff run --release`` on run 24's build with the bench's test-mode pulses: SIGNOFF PASS, 29 checks
+     - +14.7 (SS, func)
+     - 0
+     - +6.8 (FF)
+     - 0
+     - 0 router markers, 0 beyond stock rules
+     - 16,711.9 final

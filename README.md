@@ -48,6 +48,14 @@ passed` (the record check writes in place of comparing) and wrote
 `runs/signoff.csv` from the final database; `make own-checks-selftest` and
 `make power-split` ran on it (run record "Run 24: release 1.4 from a clean clone", section "Run 27: record on the final database").
 
+Run 28, a second build from a clean clone of `1a36e58` (`make signoff`, eight
+threads), wrote every stage key that run 24 wrote and the same final design
+(`make layout-compare`; the final netlist and DEF are the same byte for byte),
+and gave `SIGNOFF PASS micromesh_bounds: 29 passed`. Run 29, the release run at
+`6041140` (which adds the bench's test-mode pulses) on run 24's build, gave
+
+    SIGNOFF PASS micromesh_bounds: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 ## Release 1.3 to 1.4
 
 | figure | release 1.3 (run 22) | release 1.4 (run 26) |
@@ -157,7 +165,7 @@ registers on its leaf.
 
 ## Targets
 
-Figures are release 1.4's from run 26, the release run on run 24's build (records in `runs/`).
+Figures are release 1.4's from run 26, the release run on run 24's build (records in `runs/`); runs 28 and 29 gave the same figures.
 
 | target | required | measured | source |
 |---|---|---|---|
@@ -186,7 +194,7 @@ Figures are release 1.4's from run 26, the release run on run 24's build (record
 | mutants caught | 85 % of 30, 70 % of 20 control | 28 of 30, 20 of 20; the other two proven equivalent under stated assumptions | run 26, `make mutant-proofs` |
 | line and branch coverage | 90 % | 99.7 %, 98.1 % | run 26 |
 | power at SS on the workload | at most 58.0 mW (10 % below 1.1) | 53.99 mW, SRAMs 17.6 mW as estimated | run 26 |
-| continuous integration | about 20 min | 1,398 s on a clean clone at four cores | dry run of `e3a266a` |
+| continuous integration | about 20 min | 1,454 s on a clean clone at four cores | dry run of `6041140` |
 
 ## Status
 
@@ -197,11 +205,11 @@ What stays open:
 
 - `cell_count` (own row): 120,122 after synthesis (111,334 without buffers and ties), 123,359 placed against the planned 50,000; the locked
   ceiling is met.
-- Global routing does not repeat at a fixed thread count. Run 25, a second
-  clean build of the same sources, matched run 24 byte for byte up to the
-  clock tree and wrote a different global-routing database, like run 20 for
-  release 1.2. It was stopped in detailed routing, so a second full rebuild of
-  release 1.4 has not been signed off.
+- The databases' bytes differ between builds of the same sources from global
+  routing on, while their content does not: runs 24, 25 and 28 wrote the same
+  global-routing content and runs 24 and 28 the same final layout, at eight
+  threads. Run 20 (release 1.2) found its guides different in 21 lines, so
+  repeatability is shown for release 1.4's build at eight threads only.
 - The clock-fix stage names five cells of this netlist. A netlist that differs
   (new RTL or synthesis) needs the stage's list found again from its own
   sign-off; the stage stops when a named cell is missing or has another
